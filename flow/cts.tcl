@@ -289,10 +289,28 @@ estimate_parasitics -placement
 # Balance
 # ------------------------------------------------------------------
 
+# A column whose clock pins arrive more than 15 ps ahead of the latest
+# column gets one more buffer ahead of its column buffer, about 25 ps at SS.
+# The table column, whose tree reaches around the SRAMs, is the late one.
+set column_means [lmap net $column_nets { mean_arrival_ps [tree_sinks $net] }]
+set latest [tcl::mathfunc::max {*}$column_means]
+foreach net $column_nets name $column_names center $column_centers column_mean $column_means {
+    puts [format "Column %-7s mean arrival %.1f ps at SS" $name $column_mean]
+    if {$latest - $column_mean > 15.0} {
+        set input [[[$net getFirstOutput] getInst] findITerm A]
+        set delay_net [add_clock_buffer clock_column_${name}_delay $center [$input getNet]]
+        $input disconnect
+        $input connect $delay_net
+        puts "Column $name gets a delay buffer"
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # The registers of a gate whose tree is wide, or whose gate stands far from
 # its band buffer, arrive late. Gates whose registers are more than 20 ps
 # behind the mean of all clock pins move to an early band of their column,
-# fed from the half trunk one stage (about 30 ps) ahead of the column net.
+# fed from the net ahead of the column buffer, one stage early.
 set late_limit 20.0
 set all_sinks [concat {*}[lmap net $column_nets { tree_sinks $net }]]
 set sink_mean [mean_arrival_ps $all_sinks]
@@ -313,9 +331,9 @@ foreach gate_net $gate_nets column_net $gate_columns {
     }
 }
 dict for {index iterms} $early_gates {
-    set half_net [expr {$index < 3 ? $west_net : $east_net}]
+    set column_input [[[[lindex $column_nets $index] getFirstOutput] getInst] findITerm A]
     set name [lindex $column_names $index]
-    set early_net [add_clock_buffer clock_gates_${name}_early [lindex $column_centers $index] $half_net]
+    set early_net [add_clock_buffer clock_gates_${name}_early [lindex $column_centers $index] [$column_input getNet]]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $early_net

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] route_common.tcl]
 set start [clock milliseconds]
 
-load_clocked_stage 4_1_cts.odb placement
+load_clocked_stage 4_1_cts.odb
 release_scan_enable
 set block [ord::get_db_block]
 

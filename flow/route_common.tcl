@@ -20,26 +20,30 @@ set rcx_rules          $platform_dir/rcx_patterns.rules
 # With the tree built, the SDC propagates the clocks and measures the port
 # budgets from the mean register arrival, so it is read after the
 # parasitics that the arrival needs.
-proc load_clocked_stage {odb parasitics} {
+proc load_clocked_stage {odb} {
     read_corner_libs {SS FF}
     read_db $::build_dir/$odb
     set_parasitic_estimates
     set_dont_use $::dont_use_cells
     set_routing_layers -signal $::signal_layer_range -clock $::clock_layer_range
-    switch $parasitics {
-        placement { estimate_parasitics -placement }
-        global    { estimate_parasitics -global_routing }
-        extracted { extract_routed_parasitics }
-        default   { fail "unknown parasitics $parasitics" }
-    }
+    estimate_parasitics -placement
     set ::clock_tree_built 1
     read_constraints
 }
 
-# Extraction by the platform's rules, annotated at both corners
-proc extract_routed_parasitics {} {
-    define_process_corner -ext_model_index 0 X
+# Extraction by the platform's rules. The timer sees the result only through
+# a SPEF, read once for each corner: read once, it left the fast corner's
+# hold off by several ps.
+proc extract_routed_parasitics {spef_file corners} {
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
     extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef_file
+    foreach corner $corners {
+        read_spef -corner $corner $spef_file
+    }
 }
 
 # Scan enable is left free in the flow, so that hold repair and the stage

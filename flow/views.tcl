@@ -21,7 +21,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
     read_corner_libs [list $corner]
     read_db $build_dir/6_final.odb
-    extract_routed_parasitics
+    extract_routed_parasitics $build_dir/6_final_[string tolower $corner].spef [list $corner]
 
     set channel [open $sdc_file r]
     set lines [split [read $channel] \n]
@@ -56,8 +56,7 @@ read_db $build_dir/6_final.odb
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 write_verilog -remove_cells [physical_only_masters] $view_dir/$design.v
 
-extract_routed_parasitics
-write_spef $view_dir/$design.spef
+extract_routed_parasitics $view_dir/$design.spef {SS FF}
 
 set ::clock_tree_built 1
 read_constraints
