@@ -18,10 +18,16 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layer_range -clock $clock_layer_range
+# The router's count falls below about a hundred within eight iterations
+# and then hovers (r05: 28 to 51 from there to the 21st, 2.5 hours in), so it
+# stops at the tenth and the ECO stage reroutes the nets that are left.
+# Every third iteration writes its violations, to see where they gather.
 set drc_file $report_dir/5_2_detail_route.drc
 set route_arguments [list \
-    -output_drc $drc_file \
-    -verbose    1]
+    -output_drc            $drc_file \
+    -droute_end_iter       10 \
+    -drc_report_iter_step  3 \
+    -verbose               1]
 detailed_route {*}$route_arguments
 stage_time "detailed route" $start
 
@@ -56,7 +62,7 @@ save_stage 5_2_detail_route
 
 set_parasitic_estimates
 set_dont_use $dont_use_cells
-extract_routed_parasitics
+extract_routed_parasitics $build_dir/5_2_detail_route.spef {SS FF}
 set ::clock_tree_built 1
 read_constraints
 release_scan_enable

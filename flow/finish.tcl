@@ -7,16 +7,20 @@ source [file join [file dirname [info script]] route_common.tcl]
 set start [clock milliseconds]
 
 read_corner_libs {SS FF}
-read_db $build_dir/5_2_detail_route.odb
+read_db $build_dir/5_4_route_eco.odb
 set block [ord::get_db_block]
+if {![design_is_routed -verbose]} {
+    fail "5_4_route_eco.odb has unrouted nets"
+}
 
 # ------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------
 
-# Every free site gets a filler, so each row is filled. Decap cells are kept
-# out, since placed after routing they can break spacing to the wires.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every free site gets a filler of the threshold flavour of its neighbours,
+# so each row is filled. Decap cells are kept out, since placed after
+# routing they can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fill_cells
 check_placement
 
@@ -54,7 +58,7 @@ foreach inst [$block getInsts] {
 
 # Routing is not changed here, so the violation count is the router's
 proc routed_violations {} {
-    set report $::report_dir/5_2_detail_route.rpt
+    set report $::report_dir/5_4_route_eco.rpt
     if {![file exists $report]} {
         fail "$report not found"
     }
@@ -69,7 +73,7 @@ proc routed_violations {} {
 
 set_parasitic_estimates
 set_dont_use $dont_use_cells
-extract_routed_parasitics
+extract_routed_parasitics $build_dir/6_final.spef {SS FF}
 set ::clock_tree_built 1
 read_constraints
 release_scan_enable

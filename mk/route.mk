@@ -10,14 +10,18 @@ ROUTE_TCL  := flow/route_common.tcl flow/place_common.tcl flow/common.tcl
 ROUTE_TOOL := $(shell openroad -version)
 ROUTE_RUN  := THREADS=$(THREADS) BUILD_DIR=$(BUILD_DIR) openroad -no_init -no_splash -exit
 
-# One OpenROAD session a stage: name, previous database, script
+# One OpenROAD session a stage: name, previous database, script. A stage's
+# NAME_extra lists further scripts that it runs.
+5_3_route_repair_extra := flow/route_extract.tcl
 ROUTE_STAGES := \
     4_1_cts:$(BUILD_DIR)/3_4_detail_place.odb:cts \
     5_1_global_route:$(BUILD_DIR)/4_1_cts.odb:global_route \
-    5_2_detail_route:$(BUILD_DIR)/5_1_global_route.odb:detail_route
+    5_2_detail_route:$(BUILD_DIR)/5_1_global_route.odb:detail_route \
+    5_3_route_repair:$(BUILD_DIR)/5_2_detail_route.odb:route_repair \
+    5_4_route_eco:$(BUILD_DIR)/5_3_route_repair.odb:route_eco
 
 define route_stage
-$(eval $(call content_stamp,$(1),$(2) flow/$(3).tcl $(ROUTE_TCL) $(ROUTE_SDC),$(ROUTE_TOOL)))
+$(eval $(call content_stamp,$(1),$(2) flow/$(3).tcl $(ROUTE_TCL) $(ROUTE_SDC) $($(1)_extra),$(ROUTE_TOOL)))
 
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha256
 	@mkdir -p $(ROUTE_LOGS)
@@ -34,7 +38,7 @@ $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(word 1,$(subst :, ,$
 # ------------------------------------------------------------------
 
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
-$(eval $(call content_stamp,6_1_finish,$(BUILD_DIR)/5_2_detail_route.odb flow/finish.tcl $(ROUTE_TCL) $(ROUTE_SDC),$(ROUTE_TOOL)))
+$(eval $(call content_stamp,6_1_finish,$(BUILD_DIR)/5_4_route_eco.odb flow/finish.tcl $(ROUTE_TCL) $(ROUTE_SDC),$(ROUTE_TOOL)))
 
 $(FINAL_ODB): $(STAMP_DIR)/6_1_finish.sha256
 	@mkdir -p $(ROUTE_LOGS)
@@ -102,11 +106,13 @@ $(filter-out %.lef,$(VIEW_FILES)): $(VIEW_DIR)/$(DESIGN).lef
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: cts route final gds views
+.PHONY: cts route route-eco final gds views
 
 cts: $(BUILD_DIR)/4_1_cts.odb  ## clock trunk, column trees and repair at SS and FF
 
 route: $(BUILD_DIR)/5_2_detail_route.odb  ## global route with its usage grid, detailed route
+
+route-eco: $(BUILD_DIR)/5_4_route_eco.odb  ## routed timing repair, then the repaired nets and last violations routed
 
 final: $(FINAL_ODB)  ## filled final database, DEF and netlist
 

@@ -10,7 +10,7 @@ OWN_CHECKS_DIR := build/own_checks
 
 # The sign-off run and the own checks both run whatever the other finds, and
 # the target fails if either does.
-signoff: synth place cts route final gds views  ## every stage to GDS and views, then signoff run and the own checks
+signoff: synth place cts route route-eco final gds views  ## every stage to GDS and views, then signoff run and the own checks
 	@mkdir -p $(OWN_CHECKS_DIR)
 	@status=0; \
 	    signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(OWN_CHECKS_DIR)/signoff_run.log || status=1; \
