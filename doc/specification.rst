@@ -318,7 +318,141 @@ The modes are ``func`` (scan_en and test_mode at 0) and ``shift`` (both at
 1, both clocks at 10 ns). test_mode bypasses the reset synchronizers and
 scan_en selects the shift path and opens every clock gate.
 
-7 Known limitations
+7 Physical design
+=================
+
+7.1 Outline and regions
+-----------------------
+
+The block is one flat level with the data flowing west to east: the DAC model
+table, then the reference delay ring, then the canceller, then the register
+port. The outline is derived from the synthesized netlist of TAPS 26
+(6,894.5 um2 of cells, 1,685.4 um2 of macros) at a starting utilization of
+45% and an aspect ratio of 4, with a 1.08 um margin between die and core.
+Heights snap to pairs of 0.27 um rows and widths to pairs of 0.054 um sites.
+
+.. table:: Outline
+
+   ==================== ===================== ================
+   Item                 Size (um)             Area (um2)
+   ==================== ===================== ================
+   Die                  280.800 x 70.200      19,712
+   Core                 278.640 x 68.040      18,959
+   ==================== ===================== ================
+
+The starting utilization is 45.3%. The regions below divide the core from
+west to east. The reference history runs along the spine, a horizontal band
+at mid-height (y from 27.810 to 42.390 um), and the five phase columns of the
+canceller lie across it, so that each column reads the references from the
+spine.
+
+.. table:: Regions
+
+   ============== ===================== ==========================================
+   Region         x (um)                Contents
+   ============== ===================== ==========================================
+   table          1.080 to 51.678       adaptation store, working copies, table
+                                        adaptation
+   delay          51.678 to 61.182      reference ring and its control
+   canceller      61.182 to 273.942     history, five phase columns of about
+                                        42 um, tap adaptation, output
+   control        273.942 to 279.720    register bridge and control registers
+   ============== ===================== ==========================================
+
+7.2 Macros and pins
+-------------------
+
+The six 64x64 macros stand in three columns of two against the north edge of
+the table region. Every macro has its pins on its west edge, so the first
+column faces a west channel, the second is mirrored back to back with it and
+the third faces it across an east channel. The channels share the free width
+in the ratio of the macros that face them (two to four). The 128x64 ring is
+mirrored at the north edge of the delay region, its pins facing the table.
+Each macro has a hard halo of 1.08 um and, in front of its pins, a soft
+keep-out that is cleared after global placement.
+
+.. table:: Macro placement
+
+   ====================== ======== ====================== ======
+   Instance               Macro    Lower left (um)        Orient
+   ====================== ======== ====================== ======
+   adaptation store       64x64    9.558, 41.088          R0
+   working copy 0         64x64    9.558, 13.056          R0
+   working copy 1         64x64    17.918, 41.088         MY
+   working copy 2         64x64    17.918, 13.056         MY
+   working copy 3         64x64    43.318, 41.088         R0
+   working copy 4         64x64    43.318, 13.056         R0
+   reference ring         128x64   51.678, 35.520         MY
+   ====================== ======== ====================== ======
+
+Ports are placed by neighbour. clk_core, rst_core_n and the PCS symbols sit
+on the west edge level with the spine. The DAC codes leave on the south edge
+below the table, and the error signs enter on the north edge above the ring.
+Each phase's ADC samples enter on the south edge below its column and its
+cancelled samples leave on the north edge above it. The register port,
+clk_reg, rst_reg_n and the test pins are on the east edge.
+
+7.3 Power grid
+--------------
+
+Signals route on M1 to M7 and the grid owns M8 and M9, where the block's
+supply pins are. The rails on M1 and M2 follow the rows, and M5 and M6
+straps at a 5.4 um pitch carry them to M8 and M9 straps at a 10.8 um pitch.
+Over each macro, M5 straps at a 2.0 um pitch cross the macro's M4 supply
+pins.
+
+.. table:: Grid layers
+
+   ====== ============== ============ =========== ========================
+   Layer  Direction      Width (um)   Pitch (um)  Use
+   ====== ============== ============ =========== ========================
+   M1, M2 horizontal     0.018        0.54        cell rails
+   M5     vertical       0.120        5.4         core straps
+   M5     vertical       0.216        2.0         straps over the macros
+   M6     horizontal     0.288        5.4         core straps
+   M8     horizontal     1.600        10.8        core straps
+   M9     vertical       1.600        10.8        straps and block pins
+   ====== ============== ============ =========== ========================
+
+The static drop on each rail must stay within 3% of the supply at the
+workload's power, with 1.5 mW added for each 64x64 macro and 2.5 mW for the
+128x64.
+
+7.4 Clock tree
+--------------
+
+clk_core enters on the west edge and drives a trunk of BUFx12f buffers along
+the spine: an entry buffer at the edge, a repeater, a centre buffer, and a
+west and an east buffer that each feed three column buffers. The table
+column takes the table and delay regions and the phase columns the
+canceller, the last one with the control region. Below each column buffer,
+the tree builder clusters the registers of the column. The clock gates of a
+column are grouped in bands of up to eight by height, each band with its own
+buffer on the column net, and a gate with more than one register gets a tree
+of its own. The SRAM clock pins are gated by their port's enable and hang on
+the register tree like any other gated register.
+
+Balance is set after the tree is built. A column whose registers are clocked
+more than 15 ps ahead of the latest column gets one more buffer ahead of its
+column buffer, and a gate whose registers arrive more than 20 ps late is fed
+from the net ahead of its column buffer. The trunk nets keep twice the
+default spacing on M4 to M7 at the default width. clk_reg has a small tree of
+its own in the control region.
+
+The project holds the skew over all register and macro clock pins of
+clk_core to 5% of the period (44.4 ps) and the insertion delay to 45% of the
+period (400 ps), both at SS and FF with the derates taken off.
+
+7.5 Scan
+--------
+
+Every flop is replaced by a scan flop after synthesis and the chains are
+stitched by placement. Chains 0 to 6 take the clk_core flops in equal parts,
+within 10%, each in a strip from west to east. Chain 7 takes the clk_reg
+flops. No chain ends on the first stage of a synchronizer. scan_en opens
+every clock gate, and test_mode bypasses the reset synchronizers.
+
+8 Known limitations
 ===================
 
 The following properties of the specified algorithm were found in model runs.
