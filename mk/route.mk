@@ -80,6 +80,19 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha256
 	@tail -n 1 $(ROUTE_LOGS)/6_2_gds.log
 
 # ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+# The two upper signal layers over the cell outlines: below M6 the wiring
+# covers the whole core and hides the regions
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.def flow/layout_picture.py
+	@klayout -zz -r flow/layout_picture.py -rd def_file=$(BUILD_DIR)/6_final.def \
+	    -rd lefs=$(subst $(space),$(comma),$(GDS_LEFS)) -rd png=$@ -rd width=1600 \
+	    -rd layers=M6,M7 > $(ROUTE_LOGS)/6_3_picture.log 2>&1 \
+	    || { tail -n 30 $(ROUTE_LOGS)/6_3_picture.log; rm -f $@; exit 1; }
+	@echo "picture: $@"
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
@@ -106,7 +119,7 @@ $(filter-out %.lef,$(VIEW_FILES)): $(VIEW_DIR)/$(DESIGN).lef
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: cts route route-eco final gds views
+.PHONY: cts route route-eco final gds picture views
 
 cts: $(BUILD_DIR)/4_1_cts.odb  ## clock trunk, column trees and repair at SS and FF
 
@@ -117,5 +130,7 @@ route-eco: $(BUILD_DIR)/5_4_route_eco.odb  ## routed timing repair, then the rep
 final: $(FINAL_ODB)  ## filled final database, DEF and netlist
 
 gds: $(BUILD_DIR)/6_final.gds  ## final GDS streamed by KLayout
+
+picture: $(BUILD_DIR)/6_final.png  ## picture of the routed layout
 
 views: $(VIEW_DIR)/$(DESIGN).lef  ## abstract LEF, SS and FF Liberty, netlist, SPEF and SDC

@@ -21,6 +21,15 @@ macros aside.
    r04   see record 26      global route       -11.3    -30.0    +5.1     0        --    7,885
    r05   see record 26      detailed route,    --       --       --       --       39    --
                             ended unfinished
+   r06   see record 26      sign-off, FAIL     -19.7    -156.1   -6.0     0        1/180 7,913
    ===== ========== ======= ================== ======== ======== ======== ======== ===== ===========
 
 Placement figures are taken with estimated wire parasitics and ideal clocks.
+The figures of r06 are the sign-off run's, on extracted parasitics. Its hold
+figure is the shift mode's at FF (functional hold is met), and its DRC column
+gives the router's violations and the DRC deck's markers outside the rules
+that stock blocks break too.
+
+runs/signoff.csv holds the main figures of the last whole sign-off run. It is
+written by ``signoff run signoff/echo_dpd.toml --record``, and later runs are
+held to within 2% of it.

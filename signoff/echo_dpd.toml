@@ -58,6 +58,30 @@ from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through a two-stage synchronizer in each domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["register_bridge.req_q", "register_bridge.ack_core"]
+reason = "request and acknowledge of the four-phase register handshake, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["register_bridge.access_address", "register_bridge.access_write", "register_bridge.access_data"]
+reason = "hold registers of the register port, loaded before req_q rises and held until the acknowledge returns; the core reads them only from the access cycle, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["register_bridge.rdata_core"]
+reason = "read data, held from its load until the next access; reg_rdata takes it when the synchronized acknowledge rises"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and address bits [1:0] are ignored (doc/interface.rst)"
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------

@@ -9,38 +9,43 @@ symbol's code and its real DAC level, and a 26-tap canceller shared by the
 five phases subtracts the echo. Taps and levels adapt by sign-error LMS. The
 block is hardened flat on ASAP7 with seven two-port register files.
 
-![Placed echo_dpd, 280.8 x 70.2 um](runs/r03_placed_taps26.png)
+![Routed echo_dpd, 280.8 x 70.2 um, M6 and M7](runs/r06_routed.png)
 
-The picture is the placed database of run r03 (commit be6b897).
+The picture shows the two upper signal layers of the final database of run
+r06 over the cell outlines, with the table's six macros and the ring on the
+west side.
 
 ## Targets and results
 
 The table below holds the specification's targets against the latest
-measured figures. Timing before routing uses estimated parasitics.
+measured figures, from the sign-off run of r06 on extracted parasitics
+unless it says otherwise.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.8889 ns, no setup violation | -11.3 ps worst setup slack after global route and repair (global-route parasitics) | r04 |
-| Hold at SS and FF | no violation | +25.5 ps at SS, +5.1 ps at FF after global route | r04 |
-| Size | about 50,000 cells | 50,474 logic cells at TAPS 26 | r01, 8752404 |
-| Starting utilization | 45% | 45.3% | r03, be6b897 |
-| Symbol to DAC code | at most 5 cycles | 4 cycles | bench workload, 6fcdb88 |
-| ADC sample to cancelled sample | at most 4 cycles | 4 cycles | bench workload, 6fcdb88 |
-| Throughput | 5 samples a cycle | 5.0 | bench workload, 6fcdb88 |
-| SLVT share | at most 35% of cells | 0.3% | r04 |
-| Global-route usage over the reduction columns | at most 90% per layer | 77.6% on M2 (router's figure, adjustment counted), no overflow | r04 |
-| Static IR drop | at most 3% per rail | not yet measured | -- |
+| Core clock at SS, 0.63 V, 100 C | 0.8889 ns, no setup violation | -19.7 ps worst setup slack, 25 endpoints | r06 |
+| Hold at SS and FF | no violation | met in func mode; -6.0 ps in shift mode (scan_in[6]) | r06 |
+| Size | about 50,000 cells | 50,474 logic cells at TAPS 26 | r06 |
+| Starting utilization | 45% | 45.3% (final 51.0%) | r06 |
+| Symbol to DAC code | at most 5 cycles | 4 cycles | bench workload |
+| ADC sample to cancelled sample | at most 4 cycles | 4 cycles | bench workload |
+| Throughput | 5 samples a cycle | 5.0 | bench workload |
+| SLVT share | at most 35% of cells | 0.7% | r06 |
+| Global-route usage over the reduction columns | at most 90% per layer | 77.7% on M2 (router's figure, adjustment counted), no overflow | r06 |
+| Static IR drop | at most 3% per rail | 1.16% on VDD, 0.61% on VSS | r06 |
+| Power on the workload | -- | 92.7 mW | r06 |
 
-Figures of r04 come from the tree and global-route databases. The first
-detailed route (r05) was ended unfinished at 39 violations after 21
-iterations, so the GDS, the hand-off views and the whole sign-off run are still
-to come. The clock skew
-of the tree (66.3 ps at SS) misses the project's 44.4 ps limit.
+The block is not signed off. The sign-off run of r06 ends in SIGNOFF OPEN:
+23 checks pass, and routing, DRC, LVS, slack and electrical fail on items
+that are each listed with their cause in signoff/pending and in
+runs/r06_full_pass.rst. One short is left from
+routing, the grid's M5-to-M8 via stacks break two M6 and M7 rules, setup
+misses by 19.7 ps, hold in shift mode by 6 ps, 17 pins exceed the slew
+limit, and the scan outputs have no buffer. The clock skew (60.2 ps at SS)
+misses the project's 44.4 ps limit.
 
 RTL freeze is declared at commit 6fcdb88, the last change to rtl/. A later
 change to the RTL needs a reason from a report, a review or a failing test.
-
-The block is not signed off. What is open stands in signoff/pending.
 
 ## Using it
 
@@ -65,7 +70,9 @@ Other targets (`make help` lists them all):
 | `make model` | test vectors from the reference model |
 | `make synth` | synthesized netlist and cell count |
 | `make place` | floorplan, grid, scan and placement |
-| `make cts route final gds views` | clock tree, routing, GDS and hand-off views |
+| `make cts route route-eco final gds views` | clock tree, routing, routed repair, GDS and hand-off views |
+| `make picture` | picture of the routed layout |
+| `make own-checks` | the project's own checks on what is built |
 | `make signoff` | every stage from a clean checkout, then `signoff run` and the project's own checks |
 
 echo_dpd is a single flat level, so flat timing across a hierarchy does not
