@@ -5,7 +5,11 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000          # ceiling: twice the planned 50,000
+# Sign-off's size setting, which bounds the synthesized netlist at 1.5 times
+# it: twice the specification's estimate of about 50,000 cells, since
+# synthesis settings alone move the count by half. The specification's own
+# estimate is held by the project's cell count, not by this setting.
+cells = 100000
 
 [limits]
 ir_drop_pct = 3
@@ -89,3 +93,13 @@ max    = 5
 [[goal]]
 figure = "bench_cancel_latency_cycles"
 max    = 4
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# Die 280.800 x 70.200 um (19,712.16 um2), 4:1, from the netlist at the
+# specification's starting utilization of 45%
+[[goal]]
+figure = "die_area_um2"
+max    = 19713
