@@ -22,21 +22,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------
 
 # M1 and M2 rails on every row boundary, M5 and M6 straps every 5.4 um,
-# and M8 and M9 straps every 10.8 um whose M9 part forms the block pins.
-# M6 and M8 both run east-west, so M8 lands on the M5 straps through a stack.
-# V6 cuts in pdngen's default arrays stand 34 nm apart where the deck wants
-# 45, and V8 arrays break the GDS wire check, so both get an explicit pitch.
+# M7 straps every 10.8 um, and M8 and M9 straps every 10.8 um whose M9
+# part forms the block pins. M8 reaches M6 through the M7 straps, because a
+# stack from M5 needs M6 pads taller than the layer's 640 nm limit.
+# Cuts above M6 get an explicit pitch: pdngen's default V6 arrays stand
+# 34 nm apart where the deck wants 45, and its V8 arrays break the GDS wire
+# check.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8   -pitch 10.8 -offset 7.4
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------
@@ -53,7 +57,8 @@ define_pdn_grid -name sram -macro -cells {fakeregfile_64x64 fakeregfile_128x64} 
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.384 -pitch 2.0 -offset 0.4
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 
