@@ -77,12 +77,23 @@ set dont_use_cells {
 # Parasitic estimates
 # ------------------------------------------------------------------
 
-# The platform's clock estimate (51 ohm/um) is a thin layer's figure. Clock
-# wires are estimated on M5, where the tree is meant to route. M8 and M9
-# carry no resistance in the platform, which stops the grid analysis.
+# The platform's layer RC, scaled to the extraction of the routed r06
+# database: C about 12% and R about 3% higher on M2 to M7, fitted over
+# 21,187 signal nets against their global-route guides. With the platform's
+# values, setup at global route read 44.5 ps better than extraction (r06).
+# Clock wires take the extracted average of all 454 clock nets of r06, vias
+# included. M8 and M9 carry no resistance in the platform, which stops the
+# grid analysis.
 proc set_parasitic_estimates {} {
     source $::platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_layer_rc -layer M2 -resistance 4.76E-02 -capacitance 2.07E-01
+    set_layer_rc -layer M3 -resistance 3.74E-02 -capacitance 1.72E-01
+    set_layer_rc -layer M4 -resistance 2.09E-02 -capacitance 2.12E-01
+    set_layer_rc -layer M5 -resistance 1.99E-02 -capacitance 1.72E-01
+    set_layer_rc -layer M6 -resistance 1.22E-02 -capacitance 1.97E-01
+    set_layer_rc -layer M7 -resistance 1.29E-02 -capacitance 1.65E-01
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -signal -resistance 3.33E-02 -capacitance 1.94E-01
+    set_wire_rc -clock  -resistance 5.29E-02 -capacitance 1.53E-01
 }
