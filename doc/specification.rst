@@ -359,6 +359,20 @@ spine.
    control        273.942 to 279.720    register bridge and control registers
    ============== ===================== ==========================================
 
+The mean global-route usage over the five phase columns must stay at or below
+90% on every routing layer, to leave room for late ECOs. The usage of a layer
+is its demand divided by its free tracks, both summed over the GCell edges of
+the layer whose GCell centre lies in a phase column. A net takes one track at
+each edge that its route guides on the layer cross, or more where its
+non-default spacing reaches over the next track. The free tracks of an edge
+are the layer's tracks across it, less those that a supply wire, a supply via
+or a macro obstruction blocks between the two GCell centres. Tracks that the
+router holds back by its layer adjustment count as free and not as used,
+because the adjustment is a setting of the flow and not wiring. The router's
+own figure counts them and the blocked tracks as used, over all tracks, so it
+reads higher (r06: 77.6% on M2 against 41.9%) and serves only as a
+cross-check.
+
 7.2 Macros and pins
 -------------------
 
@@ -397,9 +411,11 @@ clk_reg, rst_reg_n and the test pins are on the east edge.
 
 Signals route on M1 to M7 and the grid owns M8 and M9, where the block's
 supply pins are. The rails on M1 and M2 follow the rows, and M5 and M6
-straps at a 5.4 um pitch carry them to M8 and M9 straps at a 10.8 um pitch.
-Over each macro, M5 straps at a 2.0 um pitch cross the macro's M4 supply
-pins.
+straps at a 5.4 um pitch carry them up. M7 straps at a 10.8 um pitch join M6
+to the M8 and M9 straps above, so every via connects two adjacent layers. A
+via stack from M5 to M8 would need M6 pads as tall as the M8 straps, wider
+than M6 allows. Over each macro, M5 straps at a 2.0 um pitch cross the
+macro's M4 supply pins.
 
 .. table:: Grid layers
 
@@ -410,9 +426,13 @@ pins.
    M5     vertical       0.120        5.4         core straps
    M5     vertical       0.216        2.0         straps over the macros
    M6     horizontal     0.288        5.4         core straps
+   M7     vertical       0.544        10.8        core straps
    M8     horizontal     1.600        10.8        core straps
    M9     vertical       1.600        10.8        straps and block pins
    ====== ============== ============ =========== ========================
+
+The V6 and V7 arrays stand at a 78 nm cut pitch and the V8 arrays at 114 nm,
+to meet the via spacing rules.
 
 The static drop on each rail must stay within 3% of the supply at the
 workload's power, with 1.5 mW added for each 64x64 macro and 2.5 mW for the
@@ -432,16 +452,29 @@ buffer on the column net, and a gate with more than one register gets a tree
 of its own. The SRAM clock pins are gated by their port's enable and hang on
 the register tree like any other gated register.
 
+The reference history is clocked ahead of the rest on purpose. Its
+registers launch the longest paths of the block, into the first reduction
+stage of every phase, and in r06 they were clocked up to 50 ps after those
+loads, which cost more than the whole setup miss of that run. Each column's
+history registers therefore get a branch of their own, which joins the
+column ahead of its column buffer. The paths into the history (new
+references and the synchronous reset) had 71 ps of setup slack at SS in
+r06, which bounds the lead.
+
 Balance is set after the tree is built. A column whose registers are clocked
 more than 15 ps ahead of the latest column gets one more buffer ahead of its
-column buffer, and a gate whose registers arrive more than 20 ps late is fed
+column buffer, and a gate whose registers arrive more than 10 ps late is fed
 from the net ahead of its column buffer. The trunk nets keep twice the
 default spacing on M4 to M7 at the default width. clk_reg has a small tree of
 its own in the control region.
 
-The project holds the skew over all register and macro clock pins of
-clk_core to 5% of the period (44.4 ps) and the insertion delay to 45% of the
-period (400 ps), both at SS and FF with the derates taken off.
+The project holds the skew of clk_core's register clock pins, rising edge,
+with the derates taken off, to 5% of the period (44.4 ps) at SS and FF,
+within the history registers and among all the others. The history's mean
+lead over the others must lie between 0 and 60 ps. The insertion delay of
+every register clock pin is held to 45% of the period (400 ps). Macro clock
+pins are left out of the skew, since sign-off times each SRAM path with its
+own clock arrival.
 
 7.5 Scan
 --------

@@ -189,7 +189,9 @@ when it cannot run. A miss listed in signoff/pending is reported as open.
    utilization    cells and macros over the core at floorplan     45%, within 3 points
    route_usage    mean global-route usage per layer over the      at most 90% on every layer
                   five reduction columns
-   clock_tree     skew and insertion delay of each clock          skew 5% of the period, insertion 45%
+   clock_tree     skew and insertion delay of each clock, rising  skew 5% of the period within the history
+                  edge; the reference history's lead over the     and among the rest, lead 0 to 60 ps,
+                  other registers of clk_core                     insertion 45%
    four_state     no control output unknown after reset (Icarus)  none unknown
    scan_shift     a pattern through every chain in shift mode     arrives after the chain's length
    ============== =============================================== =========================================
@@ -199,11 +201,9 @@ every internal path, so it is held to the 5% that sign-off allows at the
 port registers. Insertion delay is held to 45% of the period because the
 chip-level derates act on all of it.
 
-Route usage is worked out from the database saved after global routing: a
-guide that spans n GCells uses one track at each of the n-1 GCell edges it
-crosses, and the capacity is the layer's tracks at that edge less those
-blocked by supply wires, vias and macro obstructions. This demand agrees with
-the router's own within 0.3% per layer.
+Route usage is worked out from the database saved after global routing, as
+specification section 7.1 defines it. The check prints the router's own
+figure beside it as a cross-check, with the reason that they differ.
 
 Each check was seen to fail once on a deliberate bad input, kept under
 tests/faults/.
@@ -216,7 +216,9 @@ tests/faults/.
    cell_count     netlist with two cell types removed                 41,727 logic cells, -16.5%
    slvt_share     every other cell swapped to SLVT                    SLVT on 49.5% of the cells
    utilization    floorplan report with a larger cell area            starting utilization 55.0%
-   route_usage    one M4 track in three kept                          mean M4 usage 105.2% over the columns
+   route_usage    one M4 track in three kept                          error: M4 tracks disagree with the router's
+                                                                      grid (182,138 against 547,162), exit 2
+   route_usage    limit lowered to 10%                                misses on M2, M3, M4 and M6, exit 1
    clock_tree     clock root buffers made delay cells                 insertion delay 426.1 ps at SS
    four_state     reset removed from the DAC valid register           afe_dac_valid unknown after reset
    scan_shift     one flop cut out of chain 1                         pattern arrives after 488 of 489 cycles

@@ -109,7 +109,7 @@ proc add_clock_buffer {name x input_net} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] $::trunk_y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $net
@@ -139,6 +139,13 @@ foreach name $column_names center $column_centers index {0 1 2 3 4 5} {
 
 # Register clock pins move from the port net to the buffer of their column.
 # Clock gates are collected by column and get branches of their own.
+# The reference history launches the longest paths, into the first
+# reduction stage of every phase, and in r06 it was clocked up to 50 ps
+# after those loads. Its registers take a branch of their own in each
+# column, which joins the column ahead of the column buffer once the tree
+# is balanced, so they are clocked ahead of their loads by design.
+set history_pattern {reference_history.history*}
+set history_nets [dict create]
 set moved [lrepeat [llength $column_names] 0]
 set gates_of [dict create]
 foreach iterm [$clock_net getITerms] {
@@ -152,12 +159,25 @@ foreach iterm [$clock_net getITerms] {
         dict lappend gates_of $index $iterm
         continue
     }
+    if {[string match $history_pattern [$inst getName]]} {
+        if {![dict exists $history_nets $index]} {
+            set half_net [expr {$index < 3 ? $west_net : $east_net}]
+            dict set history_nets $index [add_clock_buffer clock_history_[lindex $column_names $index] \
+                [lindex $column_centers $index] $half_net]
+        }
+        $iterm disconnect
+        $iterm connect [dict get $history_nets $index]
+        continue
+    }
     $iterm disconnect
     $iterm connect [lindex $column_nets $index]
     lset moved $index [expr {[lindex $moved $index] + 1}]
 }
 foreach name $column_names count $moved {
     puts [format "Column %-7s %5d register clock pins" $name $count]
+}
+dict for {index net} $history_nets {
+    puts [format "Column %-7s %5d history clock pins" [lindex $column_names $index] [expr {[llength [$net getITerms]] - 1}]]
 }
 
 # The gates of a column are split into bands of at most eight by height,
@@ -191,7 +211,9 @@ dict for {index iterms} $gates_of {
     puts [format "Column %-7s %5d clock gates in %d bands" $name [llength $iterms] $bands]
 }
 
-# Trunk wires at twice the width and twice the spacing on the clock layers
+# Trunk wires at twice the spacing on the clock layers. At twice the width
+# as well, their jogs and via landings on M4 and M5 broke the
+# rectangle-only rule, and the router could not clear them (r06).
 set trunk_widths   {}
 set trunk_spacings {}
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -200,7 +222,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
     set name [$layer getName]
     set factor [expr {$name in {M4 M5 M6 M7} ? 2 : 1}]
-    lappend trunk_widths   $name [expr {$factor * [um [$layer getWidth]]}]
+    lappend trunk_widths   $name [um [$layer getWidth]]
     lappend trunk_spacings $name [expr {$factor * [um [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $trunk_widths -spacing $trunk_spacings
@@ -229,7 +251,8 @@ foreach gate_net $gate_nets {
 
 set tree_cell BUFx12f_ASAP7_75t_L
 clock_tree_synthesis \
-    -clk_nets [join [concat [lmap net $column_nets { $net getName }] $gated_trees clk_reg] " "] \
+    -clk_nets [join [concat [lmap net [concat $column_nets [dict values $history_nets]] { $net getName }] \
+        $gated_trees clk_reg] " "] \
     -root_buf $tree_cell \
     -buf_list [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L $tree_cell] \
     -sink_clustering_enable \
@@ -311,7 +334,7 @@ estimate_parasitics -placement
 # its band buffer, arrive late. Gates whose registers are more than 20 ps
 # behind the mean of all clock pins move to an early band of their column,
 # fed from the net ahead of the column buffer, one stage early.
-set late_limit 20.0
+set late_limit 10.0
 set all_sinks [concat {*}[lmap net $column_nets { tree_sinks $net }]]
 set sink_mean [mean_arrival_ps $all_sinks]
 puts [format "Clock pins of clk_core %d, mean arrival %.1f ps at SS" [llength $all_sinks] $sink_mean]
@@ -340,9 +363,23 @@ dict for {index iterms} $early_gates {
     }
     lappend gate_nets $early_net
 }
+
+# The history branches join their column ahead of its buffer
+dict for {index net} $history_nets {
+    set column_input [[[[lindex $column_nets $index] getFirstOutput] getInst] findITerm A]
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    $input disconnect
+    $input connect [$column_input getNet]
+}
 detailed_placement
 estimate_parasitics -placement
 
+set history_sinks [concat {*}[lmap net [dict values $history_nets] { tree_sinks $net }]]
+if {[llength $history_sinks] > 0} {
+    puts [format "History clock pins %d, mean arrival %.1f ps at SS, %.1f ps ahead of the other clock pins" \
+        [llength $history_sinks] [mean_arrival_ps $history_sinks] \
+        [expr {[mean_arrival_ps $all_sinks] - [mean_arrival_ps $history_sinks]}]]
+}
 set values [lmap iterm $all_sinks { arrival_ps $iterm }]
 puts [format "Clock pins of clk_core at SS: %.1f to %.1f ps, mean %.1f ps" \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
