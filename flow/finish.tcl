@@ -31,12 +31,10 @@ check_supply_pins
 # Final views of the block
 # ------------------------------------------------------------------
 
-# Verilog keeps nets and instances in one name space, so a net named after
-# its own driver (the clock trunk's buffers) is renamed before any view.
+# Verilog keeps nets and instances in one name space
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename "${name}_net"
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        fail "net [$net getName] has the name of an instance"
     }
 }
 

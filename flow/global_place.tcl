@@ -219,6 +219,16 @@ foreach port $test_inputs {
     insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell [lindex $buffer_cell 0] \
         -buffer_name ${name}_port_buffer -net_name ${name}_buffered
 }
+# The scan outputs are constant in functional mode, which buffer_ports
+# skips, so each gets its buffer between its gate and the port by name.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getName] ne "scan_out_gate_$chain"} {
+        continue
+    }
+    insert_buffer -net scan_chain_out_$chain -buffer_cell [lindex $buffer_cell 0] \
+        -buffer_name scan_out_${chain}_port_buffer -net_name scan_out_${chain}_buffered
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "NONE"} {
         continue

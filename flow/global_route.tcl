@@ -27,19 +27,22 @@ stage_time "global route" $start
 # Repair on routed parasitics
 # ------------------------------------------------------------------
 
-# Nets that repair or legalisation change are routed again incrementally
+# Nets that repair or legalisation change are routed again incrementally.
+# The estimate is calibrated against extraction, and the setup margin
+# covers what is left between them.
+set setup_margin 20
 estimate_parasitics -global_routing
 set before [timing_figures]
-if {[dict get $before setup_wns_ss_ps] < 0 || [dict get $before hold_wns_ss_ps] < 0 ||
-    [dict get $before hold_wns_ff_ps] < 0} {
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-    repair_timing -hold -hold_margin 5 -max_utilization 70
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
-    estimate_parasitics -global_routing
-    stage_time "global route repair" $start
-}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70
+# The scan inputs' hold read 12 ps worse once routed than at the tree (r06)
+set shift_hold_before [repair_shift_hold 15]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+stage_time "global route repair" $start
 check_placement
 
 # ------------------------------------------------------------------
@@ -115,7 +118,8 @@ puts "Wrote $usage_file"
 # Report
 # ------------------------------------------------------------------
 
-set figures [dict create overflow $overflow antenna_violations $antenna_violations]
+set figures [dict create overflow $overflow antenna_violations $antenna_violations \
+    setup_margin_ps $setup_margin shift_hold_before_ss_ff_ps $shift_hold_before]
 dict for {key value} $before {
     if {[string match setup* $key] || [string match hold* $key]} {
         dict set figures before_repair_$key $value

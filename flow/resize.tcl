@@ -15,7 +15,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
 
 set instances_before [llength [[ord::get_db_block] getInsts]]
-repair_design
+# A margin on slew and capacitance, since no later stage repairs them on
+# the final wires alone
+repair_design -slew_margin 20 -cap_margin 20
 set instances_after [llength [[ord::get_db_block] getInsts]]
 puts "Instances before repair $instances_before, after $instances_after"
 

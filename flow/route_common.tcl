@@ -53,6 +53,39 @@ proc release_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
 }
 
+# The functional constraints hold the scan inputs by case analysis, so
+# their paths into the SI pins are never repaired there. Shift mode gives
+# them a hold budget of 0 against the mean register arrival, which this
+# proc lays over the functional constraints for a hold repair of its own.
+# Setting the case analysis again restores the functional mode.
+proc apply_shift_hold_budget {} {
+    foreach variable {core_clock reg_clock} {
+        if {![info exists ::$variable]} {
+            fail "the constraints set no $variable"
+        }
+    }
+    set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    unset_case_analysis [get_ports scan_in*]
+    set_input_delay {*}$::core_clock -min 0 $core_scan_inputs
+    set_input_delay {*}$::reg_clock  -min 0 [get_ports {scan_in[7]}]
+}
+
+proc restore_functional_mode {} {
+    set_case_analysis 0 [get_ports scan_in*]
+}
+
+# Hold repair in shift mode, after the functional repair, at the given
+# margin in ps. Returns the worst shift hold slack at SS and FF before it.
+proc repair_shift_hold {margin} {
+    apply_shift_hold_budget
+    set before [list [scene_slack_ps SS min] [scene_slack_ps FF min]]
+    puts "Shift hold before repair: [join $before { and }] ps at SS and FF"
+    repair_timing -hold -hold_margin $margin -max_utilization 70
+    puts "Shift hold after repair: [scene_slack_ps SS min] and [scene_slack_ps FF min] ps at SS and FF"
+    restore_functional_mode
+    return $before
+}
+
 # Fill and tap cells, which a netlist leaves out
 proc physical_only_masters {} {
     set names {}

@@ -15,29 +15,52 @@ set_routing_layers -signal $signal_layer_range -clock $clock_layer_range
 # Helpers
 # ------------------------------------------------------------------
 
-# Nets named as sources of the router's violations. Supply nets are left
+# Nets named as sources of the router's violations, and with a window, the
+# signal nets whose route guides lie within it of a marker. Supply nets are left
 # out, since the grid is not rerouted.
-proc violation_nets {drc_file} {
+proc violation_nets {drc_file window} {
     if {![file exists $drc_file]} {
         fail "$drc_file not found"
     }
     set channel [open $drc_file r]
     set text [read $channel]
     close $channel
+    set block [ord::get_db_block]
     set nets [dict create]
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        # The repair stage renamed nets that shared a name with a buffer
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL" && [[ord::get_db_block] findInst $name] ne "NULL"} {
-            set net [[ord::get_db_block] findNet ${name}_net]
-        }
+        set net [$block findNet $name]
         if {$net eq "NULL"} {
             fail "violation source net $name not in the database"
         }
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set nets $name $net
         }
-        dict set nets $name $net
+    }
+    if {$window > 0} {
+        set markers [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text]
+        if {[llength $markers] == 0 && [regexp {violation type} $text]} {
+            fail "no marker box read from $drc_file"
+        }
+        set boxes {}
+        foreach {match x0 y0 x1 y1} $markers {
+            lappend boxes [list [dbu [expr {$x0 - $window}]] [dbu [expr {$y0 - $window}]] \
+                [dbu [expr {$x1 + $window}]] [dbu [expr {$y1 + $window}]]]
+        }
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+                continue
+            }
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                foreach marker $boxes {
+                    lassign $marker x0 y0 x1 y1
+                    if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                        dict set nets [$net getName] $net
+                        break
+                    }
+                }
+            }
+        }
     }
     return [dict values $nets]
 }
@@ -62,29 +85,32 @@ proc destroy_wires {nets} {
 # Router violations
 # ------------------------------------------------------------------
 
-# Nets without wires, those that repair changed and the trunk, are routed
-# from their guides. The nets named by the router's last violations lose
-# their wires too and are routed again in the same run. After the first
-# pass, each iteration of the router took about ten minutes on one thread
-# here, so the run stops at its fifth iteration.
+# Nets without wires, those that repair changed and the nets named by the
+# detailed route's last violations are routed from their guides. After
+# the first pass each iteration ran on one thread for about ten minutes
+# (r06), so a run stops at its fifth iteration.
 set drc_file $report_dir/5_2_detail_route.drc
 set violations_before [llength [regexp -all -inline {violation type} [exec cat $drc_file]]]
-set rounds 0
-set rerouted 0
 set eco_drc_file $report_dir/5_4_route_eco.drc
-while {$rounds < 1} {
-    set nets [violation_nets $drc_file]
-    if {[llength $nets] == 0 && $rounds > 0} {
-        break
-    }
+set nets [violation_nets $drc_file 0]
+set rerouted [destroy_wires $nets]
+puts "First pass: wires destroyed on [llength $nets] nets named by violations"
+detailed_route {*}[route_arguments $eco_drc_file]
+set first_pass_violations [drt::detailed_route_num_drvs]
+
+# A violation against the grid or a fixed pin is left where only the net
+# itself is ripped up: in r06 a short to VDD on M4 stayed through five
+# iterations. The second pass also rips up every signal net whose guides
+# pass within 1 um of a marker, so the router can move the neighbours aside.
+# Clock nets keep their wires.
+set second_pass_nets 0
+if {$first_pass_violations > 0} {
+    file copy -force $eco_drc_file $report_dir/5_4_route_eco_first.drc
+    set nets [violation_nets $eco_drc_file 1.0]
+    set second_pass_nets [llength $nets]
     set rerouted [expr {$rerouted + [destroy_wires $nets]}]
-    puts "Round $rounds: wires destroyed on [llength $nets] nets named by violations"
+    puts "Second pass: wires destroyed on $second_pass_nets nets at the violations"
     detailed_route {*}[route_arguments $eco_drc_file]
-    incr rounds
-    set drc_file $eco_drc_file
-    if {[drt::detailed_route_num_drvs] == 0} {
-        break
-    }
 }
 stage_time "ECO route" $start
 
@@ -109,7 +135,8 @@ read_constraints
 release_scan_enable
 
 set figures [dict create router_violations $violations router_violations_before $violations_before \
-    eco_route_rounds $rounds nets_rerouted $rerouted]
+    first_pass_violations $first_pass_violations second_pass_nets $second_pass_nets \
+    nets_rerouted $rerouted]
 set figures [dict merge $figures [timing_figures] [design_area_figures]]
 set report_file [write_stage_report 5_4_route_eco $figures]
 append_timing_reports $report_file

@@ -14,16 +14,6 @@ foreach variable {EXTRACT_ODB EXTRACT_SPEF} {
 }
 read_corner_libs {SS FF}
 read_db $::env(EXTRACT_ODB)
-set block [ord::get_db_block]
-
-# Same renaming as the stage that runs this script
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename "${name}_net"
-    }
-}
-
 set_parasitic_estimates
 extract_routed_parasitics $::env(EXTRACT_SPEF) {SS}
 puts "Wrote $::env(EXTRACT_SPEF)"

@@ -3,7 +3,7 @@
 # Floorplan, grid, scan swap and placement stages
 # ------------------------------------------------------------------
 
-THREADS       ?= 8
+THREADS       ?= 12
 PLACE_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).synth.v
 PLACE_LOGS    := $(BUILD_DIR)/logs
 PLACE_SDC     := constraints/func.sdc
