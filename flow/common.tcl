@@ -81,9 +81,11 @@ set dont_use_cells {
 # database: C about 12% and R about 3% higher on M2 to M7, fitted over
 # 21,187 signal nets against their global-route guides. With the platform's
 # values, setup at global route read 44.5 ps better than extraction (r06).
-# Clock wires take the extracted average of all 454 clock nets of r06, vias
-# included. M8 and M9 carry no resistance in the platform, which stops the
-# grid analysis.
+# Clock wires are estimated on M5. The extracted average of the r06 clock
+# nets (52.9 ohm/um, vias included) comes from short leaf nets and made the
+# tree builder add levels: insertion 314 to 426 ps by estimate, where the
+# M5 estimate of r06 read 288 to 325 ps and extraction 267 to 317 ps. M8
+# and M9 carry no resistance in the platform, which stops the grid analysis.
 proc set_parasitic_estimates {} {
     source $::platform_dir/setRC.tcl
     set_layer_rc -layer M2 -resistance 4.76E-02 -capacitance 2.07E-01
@@ -95,5 +97,5 @@ proc set_parasitic_estimates {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_wire_rc -signal -resistance 3.33E-02 -capacitance 1.94E-01
-    set_wire_rc -clock  -resistance 5.29E-02 -capacitance 1.53E-01
+    set_wire_rc -clock -layer M5
 }
