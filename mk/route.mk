@@ -3,7 +3,7 @@
 # Clock tree, routing, final database, GDS and hand-off views
 # ------------------------------------------------------------------
 
-THREADS    ?= 8
+THREADS    ?= 12
 ROUTE_LOGS := $(BUILD_DIR)/logs
 ROUTE_SDC  := constraints/func.sdc
 ROUTE_TCL  := flow/route_common.tcl flow/place_common.tcl flow/common.tcl
@@ -96,24 +96,35 @@ $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.def flow/layout_picture.py
 # Hand-off views
 # ------------------------------------------------------------------
 
-# The Liberty views take a session each, with one corner loaded
-VIEW_DIR   := $(BUILD_DIR)/views
-VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v .spef .sdc _ss.lib _ff.lib)
-$(eval $(call content_stamp,views,$(FINAL_ODB) flow/views.tcl $(ROUTE_TCL) $(ROUTE_SDC),$(ROUTE_TOOL)))
+# The abstract session extracts the one SPEF that the others read. Each
+# Liberty view takes a session with its corner alone, and each mode's SDC
+# one with both corners.
+VIEW_DIR    := $(BUILD_DIR)/views
+VIEW_MODES  := func shift
+VIEW_SMALL  := $(addprefix $(DESIGN),.lef _ss.lib _ff.lib $(VIEW_MODES:%=_%.sdc))
+VIEW_FILES  := $(addprefix $(VIEW_DIR)/,$(VIEW_SMALL) $(DESIGN).v $(DESIGN).spef $(DESIGN).gds)
+VIEW_INPUTS := $(FINAL_ODB) flow/views.tcl $(ROUTE_TCL) $(VIEW_MODES:%=constraints/%.sdc)
+$(eval $(call content_stamp,views,$(VIEW_INPUTS),$(ROUTE_TOOL)))
 
 $(VIEW_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views.sha256
 	@mkdir -p $(ROUTE_LOGS) $(VIEW_DIR)
 	@echo "views: logs in $(ROUTE_LOGS)/7_views_*.log"
-	@for corner in SS FF; do \
-	    VIEW_CORNER=$$corner $(ROUTE_RUN) flow/views.tcl > $(ROUTE_LOGS)/7_views_$$corner.log 2>&1 \
-	        || { tail -n 30 $(ROUTE_LOGS)/7_views_$$corner.log; exit 1; }; \
-	done
 	@$(ROUTE_RUN) flow/views.tcl > $(ROUTE_LOGS)/7_views.log 2>&1 \
 	    || { tail -n 30 $(ROUTE_LOGS)/7_views.log; rm -f $@; exit 1; }
-	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file missing"; exit 1; }; done
-	@ls $(VIEW_DIR)
+	@for corner in SS FF; do \
+	    VIEW_CORNER=$$corner $(ROUTE_RUN) flow/views.tcl > $(ROUTE_LOGS)/7_views_$$corner.log 2>&1 \
+	        || { tail -n 30 $(ROUTE_LOGS)/7_views_$$corner.log; rm -f $@; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode $(ROUTE_RUN) flow/views.tcl > $(ROUTE_LOGS)/7_views_$$mode.log 2>&1 \
+	        || { tail -n 30 $(ROUTE_LOGS)/7_views_$$mode.log; rm -f $@; exit 1; }; \
+	done
 
-$(filter-out %.lef,$(VIEW_FILES)): $(VIEW_DIR)/$(DESIGN).lef
+$(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	@cp $< $@
+
+$(filter-out %.lef %.gds,$(VIEW_FILES)): $(VIEW_DIR)/$(DESIGN).lef
 
 # ------------------------------------------------------------------
 # Targets
@@ -133,4 +144,6 @@ gds: $(BUILD_DIR)/6_final.gds  ## final GDS streamed by KLayout
 
 picture: $(BUILD_DIR)/6_final.png  ## picture of the routed layout
 
-views: $(VIEW_DIR)/$(DESIGN).lef  ## abstract LEF, SS and FF Liberty, netlist, SPEF and SDC
+views: $(VIEW_FILES)  ## GDS, abstract LEF, SS and FF Liberty, netlist, SPEF and an SDC a mode
+	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file missing"; exit 1; }; done
+	@ls $(VIEW_DIR)
