@@ -40,10 +40,12 @@ of each bus. The block has 132 inputs and 143 outputs.
    scan_out              out   8     clk_*    east    scan chain outputs
    ===================== ===== ===== ======== ======= =========================================
 
-Every input is sampled at the rising edge of its clock. Every output comes
-straight from a register. In functional mode ``test_mode``, ``scan_en`` and
-``scan_in`` must be held at 0, and ``scan_out`` carries the last flop of its
-chain, which has no functional meaning.
+Every input is sampled at the rising edge of its clock. Every functional
+output comes straight from a register. In functional mode ``test_mode``,
+``scan_en`` and ``scan_in`` must be held at 0, and ``scan_out`` is held at 0
+by a gate on ``scan_en`` after the last flop of its chain, followed by a
+buffer to the port. In shift mode ``scan_out`` carries the last flop of its
+chain.
 
 2 Register map
 ==============
