@@ -60,17 +60,17 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # that times the block by its model derates the model's early delays by
 # model_early_derate instead of 0.95, since the model holds late paths.
 set_propagated_clock [get_clocks {clk_core clk_reg}]
-set fast_clock_arrival {clk_core_inputs {174.58 201.51} clk_core_outputs {201.51 174.58} clk_reg_inputs {31.84 37.96} clk_reg_outputs {37.96 31.84}}
+set fast_clock_arrival {clk_core_inputs {165.37 190.97} clk_core_outputs {190.97 165.37} clk_reg_inputs {32.48 38.57} clk_reg_outputs {38.57 32.48}}
 set model_early_derate {SS 0.905 FF 0.912}
-set_clock_latency -min 267.24 [get_clocks clk_core_inputs]
-set_clock_latency -max 310.54 [get_clocks clk_core_inputs]
-set_clock_latency -min 310.54 [get_clocks clk_core_outputs]
-set_clock_latency -max 267.24 [get_clocks clk_core_outputs]
+set_clock_latency -min 256.96 [get_clocks clk_core_inputs]
+set_clock_latency -max 298.72 [get_clocks clk_core_inputs]
+set_clock_latency -min 298.72 [get_clocks clk_core_outputs]
+set_clock_latency -max 256.96 [get_clocks clk_core_outputs]
 set core_clock {-clock clk_core_inputs}
-set_clock_latency -min 51.48 [get_clocks clk_reg_inputs]
-set_clock_latency -max 63.06 [get_clocks clk_reg_inputs]
-set_clock_latency -min 63.06 [get_clocks clk_reg_outputs]
-set_clock_latency -max 51.48 [get_clocks clk_reg_outputs]
+set_clock_latency -min 52.43 [get_clocks clk_reg_inputs]
+set_clock_latency -max 64.21 [get_clocks clk_reg_inputs]
+set_clock_latency -min 64.21 [get_clocks clk_reg_outputs]
+set_clock_latency -max 52.43 [get_clocks clk_reg_outputs]
 set reg_clock {-clock clk_reg_inputs}
 
 # PCS

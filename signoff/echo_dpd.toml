@@ -98,3 +98,27 @@ reason = "scan flops are swapped and stitched by placement after synthesis"
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Hand-off views, held to a fresh build
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/echo_dpd.lef"
+built     = "build/echo_dpd/views/echo_dpd.lef"
+
+[[rebuilt]]
+committed = "handoff/echo_dpd_ss.lib"
+built     = "build/echo_dpd/views/echo_dpd_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/echo_dpd_ff.lib"
+built     = "build/echo_dpd/views/echo_dpd_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/echo_dpd_func.sdc"
+built     = "build/echo_dpd/views/echo_dpd_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/echo_dpd_shift.sdc"
+built     = "build/echo_dpd/views/echo_dpd_shift.sdc"
