@@ -359,6 +359,10 @@ spine.
    control        273.942 to 279.720    register bridge and control registers
    ============== ===================== ==========================================
 
+The phase columns are not fenced. In r07 the placer spread the reduction
+logic of each phase over three or four columns, so the history bits of the
+longest paths cross 80 to 150 um (runs/r07_floorplan.png).
+
 The mean global-route usage over the five phase columns must stay at or below
 90% on every routing layer, to leave room for late ECOs. The usage of a layer
 is its demand divided by its free tracks, both summed over the GCell edges of

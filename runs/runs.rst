@@ -22,13 +22,15 @@ macros aside.
    r05   see record 26      detailed route,    --       --       --       --       39    --
                             ended unfinished
    r06   see record 26      sign-off, FAIL     -19.7    -156.1   -6.0     0        1/180 7,913
+   r07   cf91e8d    26      sign-off, PASS     +13.4    0        +14.1    0        0/0   8,096
    ===== ========== ======= ================== ======== ======== ======== ======== ===== ===========
 
 Placement figures are taken with estimated wire parasitics and ideal clocks.
-The figures of r06 are the sign-off run's, on extracted parasitics. Its hold
-figure is the shift mode's at FF (functional hold is met), and its DRC column
-gives the router's violations and the DRC deck's markers outside the rules
-that stock blocks break too.
+The figures of r06 and r07 are the sign-off runs', on extracted parasitics.
+The hold figure of r06 is the shift mode's at FF (functional hold was met),
+and that of r07 the worst of both modes. Their DRC column gives the router's
+violations and the DRC deck's markers outside the rules that stock blocks
+break too.
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by ``signoff run signoff/echo_dpd.toml --record``, and later runs are

@@ -9,43 +9,54 @@ symbol's code and its real DAC level, and a 26-tap canceller shared by the
 five phases subtracts the echo. Taps and levels adapt by sign-error LMS. The
 block is hardened flat on ASAP7 with seven two-port register files.
 
-![Routed echo_dpd, 280.8 x 70.2 um, M6 and M7](runs/r06_routed.png)
+![echo_dpd floorplan of r07, 280.8 x 70.2 um](runs/r07_floorplan.png)
 
-The picture shows the two upper signal layers of the final database of run
-r06 over the cell outlines, with the table's six macros and the ring on the
-west side.
+The picture shows the final layout of run r07 with the cells coloured by
+unit, the register files outlined, the pins on their edges and the clock
+trunk. Thin lines mark the planned regions and phase columns.
 
 ## Targets and results
 
-The table below holds the specification's targets against the latest
-measured figures, from the sign-off run of r06 on extracted parasitics
-unless it says otherwise.
+The table below holds the specification's targets against the measured
+figures of run r07 (flow of commit cf91e8d, sign-off at commit be1e5ce), on
+extracted parasitics unless it says otherwise. runs/r07_closure.rst records
+the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.8889 ns, no setup violation | -19.7 ps worst setup slack, 25 endpoints | r06 |
-| Hold at SS and FF | no violation | met in func mode; -6.0 ps in shift mode (scan_in[6]) | r06 |
-| Size | about 50,000 cells | 50,474 logic cells at TAPS 26 | r06 |
-| Starting utilization | 45% | 45.3% (final 51.0%) | r06 |
-| Symbol to DAC code | at most 5 cycles | 4 cycles | bench workload |
-| ADC sample to cancelled sample | at most 4 cycles | 4 cycles | bench workload |
-| Throughput | 5 samples a cycle | 5.0 | bench workload |
-| SLVT share | at most 35% of cells | 0.7% | r06 |
-| Global-route usage over the reduction columns | at most 90% per layer | 77.7% on M2 (router's figure, adjustment counted), no overflow | r06 |
-| Static IR drop | at most 3% per rail | 1.16% on VDD, 0.61% on VSS | r06 |
-| Power on the workload | -- | 92.7 mW | r06 |
+| Core clock at SS, 0.63 V, 100 C | 0.8889 ns, no setup violation | +13.4 ps worst setup slack | r07 |
+| Hold at SS, TT and FF, both modes | no violation | +14.1 ps worst (FF) | r07 |
+| Size | about 50,000 cells | 50,474 logic cells at TAPS 26 | r07 |
+| Starting utilization | 45% | 45.3% (final 52.0%) | r07 |
+| Symbol to DAC code | at most 5 cycles | 4 cycles | r07, bench workload |
+| ADC sample to cancelled sample | at most 4 cycles | 4 cycles | r07, bench workload |
+| Throughput | 5 samples a cycle | 5.0 | r07, bench workload |
+| SLVT share | at most 35% of cells | 0.5% | r07 |
+| Global-route usage over the reduction columns (specification 7.1) | at most 90% per layer | 41.5% on M2, highest layer; no overflow | r07 |
+| Static IR drop | at most 3% per rail | 1.92% on VDD, 1.63% on VSS | r07 |
+| Power on the workload | -- | 93.2 mW at TT | r07 |
+| Clock skew of clk_core outside the reference history | at most 44.4 ps | 69.0 ps at SS, 63.9 ps at FF | r07, open |
+| Bit-exact netlist | equal to the model | gatesim, equiv and rtl pass | r07 |
 
-The block is not signed off. The sign-off run of r06 ends in SIGNOFF OPEN:
-23 checks pass, and routing, DRC, LVS, slack and electrical fail on items
-that are each listed with their cause in signoff/pending and in
-runs/r06_full_pass.rst. One short is left from
-routing, the grid's M5-to-M8 via stacks break two M6 and M7 rules, setup
-misses by 19.7 ps, hold in shift mode by 6 ps, 17 pins exceed the slew
-limit, and the scan outputs have no buffer. The clock skew (60.2 ps at SS)
-misses the project's 44.4 ps limit.
+runs/r07_congestion.png is the global-route usage map of r07.
 
-RTL freeze is declared at commit 6fcdb88, the last change to rtl/. A later
-change to the RTL needs a reason from a report, a review or a failing test.
+## Status
+
+`signoff run signoff/echo_dpd.toml --record` on run r07 ends in
+`SIGNOFF PASS`: 29 checks pass, slack, electrical, DRC, LVS, routing and IR
+among them. The block is not signed off as a whole, because two of the
+project's own checks miss, each listed in signoff/pending:
+
+- clock_tree: the skew of clk_core among the registers outside the
+  reference history is 69.0 ps at SS against 44.4 ps. The cause and a
+  tested change for the next run are in runs/r07_closure.rst, section 7.
+- check_views: the SS timing model reads the hold of the equalizer inputs
+  8.09 ps above the block's own figure, against a tolerance of 8.0 ps.
+
+The reference history registers are clocked about 42 ps ahead of the rest
+at SS by design (specification section 7.4). The 1.0 release run, a
+`make signoff` from a clean checkout, is described in doc/release_notes.rst.
+RTL freeze is declared at commit 6fcdb88, the last change to rtl/.
 
 ## Using it
 
@@ -70,10 +81,21 @@ Other targets (`make help` lists them all):
 | `make model` | test vectors from the reference model |
 | `make synth` | synthesized netlist and cell count |
 | `make place` | floorplan, grid, scan and placement |
-| `make cts route route-eco final gds views` | clock tree, routing, routed repair, GDS and hand-off views |
-| `make picture` | picture of the routed layout |
+| `make cts route route-eco final gds` | clock tree, routing, routed repair, GDS |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, an SDC a mode, SS and FF Liberty |
+| `make picture` | picture of the routed layout (M6 and M7) |
+| `make floorplan-picture` | picture of the final layout by unit |
+| `make congestion-picture` | global-route usage map, from the route-usage check |
+| `make handoff` | copies the small views into handoff/ |
+| `make check-views` | times a top made of the views against the block |
 | `make own-checks` | the project's own checks on what is built |
 | `make signoff` | every stage from a clean checkout, then `signoff run` and the project's own checks |
+
+The hand-off views are built by `make views` from the final database, and
+`make handoff` copies the LEF, the two Liberty models and the two SDC files
+into handoff/, where sign-off holds them equal to a fresh build
+(doc/integration.rst describes their use). Every stage runs at 12 threads
+(`THREADS`), and a run repeats exactly only at the same count.
 
 echo_dpd is a single flat level, so flat timing across a hierarchy does not
 apply.
@@ -82,7 +104,8 @@ apply.
 
 - doc/specification.rst: function, formats, timing and memories
 - doc/interface.rst: ports, registers, handshake, conflicts and resets
-- doc/integration.rst: agreements with the neighbours, budgets, start-up
+- doc/integration.rst: views, outline, supplies, clocks, budgets, neighbours, start-up
+- doc/release_notes.rst: what release 1.0 holds and what is open
 - doc/verification.rst: model, bench, vectors and cases
 - doc/design_review.rst: review findings and what covers them
 - runs/runs.rst: table of runs and their records
