@@ -219,7 +219,21 @@ tests/faults/.
    route_usage    one M4 track in three kept                          error: M4 tracks disagree with the router's
                                                                       grid (182,138 against 547,162), exit 2
    route_usage    limit lowered to 10%                                misses on M2, M3, M4 and M6, exit 1
-   clock_tree     clock root buffers made delay cells                 insertion delay 426.1 ps at SS
+   clock_tree     clock root buffers made delay cells (r06 database)  skew 54.7 ps at SS; insertion 347.4 ps, now
+                                                                      under 400 ps at the rising edge
    four_state     reset removed from the DAC valid register           afe_dac_valid unknown after reset
    scan_shift     one flop cut out of chain 1                         pattern arrives after 488 of 489 cycles
    ============== =================================================== ==============================================
+
+The clock_tree row above came from the falling-edge reading before r07
+(426.1 ps then). With the rising-edge reading the fault shows only as skew,
+and the r06 database misses the skew limit without it (50.8 ps), so the
+check has not yet been seen to turn a passing database into a failing one.
+
+``make check-views`` holds the hand-off views to the block (doc/integration.rst,
+section 2). It times a top made of the abstract, the Liberty model and the
+hand-off SDC, and compares each port group's worst setup and hold slack at SS
+and FF with the block's own figure on extracted parasitics, within 8 ps. On
+r07 it misses the hold of the equalizer inputs at SS by 8.09 ps. A model
+written with both corners loaded (tests/faults/check_views_both_corners.tcl)
+fails it with 11 misses (r06).
