@@ -8,7 +8,7 @@ echo_dpd 1.0 release notes
 Release 1.0 hands echo_dpd to chip integration: the echo canceller and
 transmit-DAC predistorter of one port, hardened flat on ASAP7 at 1.125 GHz.
 Its views are built by ``make views`` from the final database of run r07,
-whose figures are entered in section 3 when the run has ended.
+and the release run repeats that build from a clean checkout (section 4).
 doc/integration.rst describes how the views are used.
 
 2 Contents
@@ -37,30 +37,86 @@ holds them equal to a fresh build.
 =========
 
 The table below holds the specification's targets against the figures of
-run r07.
+run r07 (runs/r07_closure.rst), on extracted parasitics.
 
 .. table:: Targets and results
 
-   ====================================== ============================== ======================
+   ====================================== ============================== ==============================
    Target                                 Specification                  r07
-   ====================================== ============================== ======================
-   Core clock at SS, 0.63 V, 100 C        0.8889 ns, no setup violation  to be filled (r07)
-   Hold at SS and FF, both modes          no violation                   to be filled (r07)
-   Size                                   about 50,000 cells             to be filled (r07)
-   SLVT share                             at most 35% of cells           to be filled (r07)
-   Global-route usage over the            at most 90% per layer          to be filled (r07)
+   ====================================== ============================== ==============================
+   Core clock at SS, 0.63 V, 100 C        0.8889 ns, no setup violation  +13.4 ps worst setup slack
+   Hold at SS, TT and FF, both modes      no violation                   +14.1 ps worst (FF)
+   Size                                   about 50,000 cells             50,474 logic cells
+   SLVT share                             at most 35% of cells           0.5%
+   Global-route usage over the            at most 90% per layer          41.5% on M2, the highest
    reduction columns
-   Static IR drop                         at most 3% per rail            to be filled (r07)
-   Symbol to DAC code                     at most 5 cycles               to be filled (r07)
-   ADC sample to cancelled sample         at most 4 cycles               to be filled (r07)
-   Sign-off verdict                       SIGNOFF PASS                   to be filled (r07)
-   Views against the block                within 8 ps                    to be filled (r07)
-   (``make check-views``)
-   ====================================== ============================== ======================
+   Static IR drop                         at most 3% per rail            1.92% VDD, 1.63% VSS
+   Symbol to DAC code                     at most 5 cycles               4 cycles
+   ADC sample to cancelled sample         at most 4 cycles               4 cycles
+   Clock skew outside the reference       at most 44.4 ps                69.0 ps at SS (open)
+   history
+   Sign-off verdict                       SIGNOFF PASS                   SIGNOFF PASS, 29 checks
+   Views against the block                within 8 ps                    within 8 ps but one group,
+   (``make check-views``)                                                8.09 ps (open)
+   ====================================== ============================== ==============================
 
-4 Open items
+The netlist's bit-exactness to the model rests on sign-off's gatesim (every
+bench run with the model's vectors, on the synthesized and final netlists,
+from random and all-ones starts), equiv and rtl, which all pass in r07.
+
+4 Release run
+=============
+
+``make signoff`` ran once from a clean checkout of commit be1e5ce with
+build/ empty, at 12 threads, as run r08 (runs/r08_release.rst). It took
+2 h 8 min of wall time and repeated r07 exactly: the router's passes, the
+timing figures and the sign-off figures are the same, and sign-off's record
+check found every main figure equal to runs/signoff.csv. It ended in
+``SIGNOFF PASS`` (29 checks), with the own checks open on clock_tree alone.
+``signoff run signoff/echo_dpd.toml --release`` on the r07 build ended in
+``SIGNOFF PASS`` as well (30 checks, record included). The commits after
+be1e5ce change only documents and run records.
+
+The views of r08 have the checksums below. The netlist, the abstract, the
+models and the SDC files are the same as those of r07, and handoff/ holds
+them. The GDS and the SPEF carry the time at which they were written, so
+their checksums differ from one build to the next.
+
+.. table:: Checksums of the r08 views (sha256)
+
+   ====================== ==================================================================
+   File                   sha256
+   ====================== ==================================================================
+   ``echo_dpd.gds``       fdaad7e54c82f71d3237ac3c95f86a64c7ec8f93b5a67f46cc0970bdf4254681
+   ``echo_dpd.v``         1eb46149fd1c4c41e61ae126f5be382ed167303dce073767054c405941cbbbbe
+   ``echo_dpd.spef``      4ad3687db9e8fce839969a069bb5705083efe25c3c06945cda30d7564a173302
+   ``echo_dpd.lef``       19b0e864b2fb29831883514d2304fa7d45c57839311b400c0f0537efc4443a31
+   ``echo_dpd_ss.lib``    6dbedbc3966f711d5218d5310db0157ccfc0bd4a62c99e5dcc32aa699931109b
+   ``echo_dpd_ff.lib``    c71ecb5288a160f7768c64a23cea3ece05078907311352ed0ef1dc79a2d0bfdf
+   ``echo_dpd_func.sdc``  7b5eb679777f54d6e685e30094adb460a1c2ecbf5a08519b6a5d887a1394a553
+   ``echo_dpd_shift.sdc`` 279982d6a337a4202e4f50e90c6eccfb68b7bb5c8aa2286d3a960ed765b74ce1
+   ====================== ==================================================================
+
+5 Open items
 ============
 
-Every item that the sign-off run of r07 leaves open stands in
-signoff/pending with its figure and cause, and is listed here when the run
-has ended.
+The block is not signed off as a whole. Sign-off passes, and two of the
+project's own checks miss, each listed in signoff/pending:
+
+.. table:: Open items
+
+   ============ ========================================= ==========================================
+   Item         Figure                                    Cause
+   ============ ========================================= ==========================================
+   clock_tree   clk_core skew 69.0 ps at SS, 63.9 ps at   the phase0 column's ungated registers get a
+                FF, outside the reference history         shallower tree than the other columns, and
+                (limit 44.4 ps)                           the tap gates on the table-phase0 edge
+                                                          stand far from their band buffer
+   check_views  SS model reads the equalizer inputs'      the model has an ideal edge at its clock
+                hold 8.09 ps above the block (tolerance   pin, where the block sees the clock
+                8.0 ps)                                   buffer's slew
+   ============ ========================================= ==========================================
+
+The register files (fakeregfile) have typical-only timing views and no
+layout, so the paths and the power that involve them are estimates, and the
+GDS holds their abstracts only (doc/integration.rst, section 10).

@@ -1,6 +1,6 @@
-==========================================
+============================================
 echo_dpd echo canceller and DAC predistorter
-==========================================
+============================================
 
 1 Overview
 ==========
@@ -185,17 +185,17 @@ transmitters of the chip.
 
 .. table:: Latencies
 
-   ================================= ======= ===================================
-   Path                              Latency Registers
-   ================================= ======= ===================================
-   ``pcs_symbol`` to ``afe_dac_code``  4     capture, SRAM, read data, output
-   ``afe_adc_sample`` to                4     capture, align, align, output
+   ==================================== ======= ===================================
+   Path                                 Latency Registers
+   ==================================== ======= ===================================
+   ``pcs_symbol`` to ``afe_dac_code``   4       capture, SRAM, read data, output
+   ``afe_adc_sample`` to                4       capture, align, align, output
    ``eq_cancel_sample``
-   DAC block to its estimate           4     history, three reduction stages
-                                             (the last resolves the sum),
-                                             rounded estimate
-   ``eq_error_sign`` to tap register   2     error capture, accumulator
-   ================================= ======= ===================================
+   DAC block to its estimate            4       history, three reduction stages
+                                                (the last resolves the sum),
+                                                rounded estimate
+   ``eq_error_sign`` to tap register    2       error capture, accumulator
+   ==================================== ======= ===================================
 
 DAC block ``n`` leaves in port cycle ``n``. The AFE registers it at edge
 ``n+1`` and returns its direct echo in port cycle ``n+1``. The block's

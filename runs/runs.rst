@@ -23,12 +23,13 @@ macros aside.
                             ended unfinished
    r06   see record 26      sign-off, FAIL     -19.7    -156.1   -6.0     0        1/180 7,913
    r07   cf91e8d    26      sign-off, PASS     +13.4    0        +14.1    0        0/0   8,096
+   r08   be1e5ce    26      release run, PASS  +13.4    0        +14.1    0        0/0   8,096
    ===== ========== ======= ================== ======== ======== ======== ======== ===== ===========
 
 Placement figures are taken with estimated wire parasitics and ideal clocks.
-The figures of r06 and r07 are the sign-off runs', on extracted parasitics.
+The figures of r06 to r08 are the sign-off runs', on extracted parasitics.
 The hold figure of r06 is the shift mode's at FF (functional hold was met),
-and that of r07 the worst of both modes. Their DRC column gives the router's
+and those of r07 and r08 the worst of both modes. Their DRC column gives the router's
 violations and the DRC deck's markers outside the rules that stock blocks
 break too.
 

@@ -54,8 +54,11 @@ project's own checks miss, each listed in signoff/pending:
   8.09 ps above the block's own figure, against a tolerance of 8.0 ps.
 
 The reference history registers are clocked about 42 ps ahead of the rest
-at SS by design (specification section 7.4). The 1.0 release run, a
-`make signoff` from a clean checkout, is described in doc/release_notes.rst.
+at SS by design (specification section 7.4). Release 1.0 (tag v1.0) hands
+off the views of r07. Its release run r08, a `make signoff` from a clean
+checkout of commit be1e5ce, repeated r07 exactly and ended in `SIGNOFF PASS`
+with the own checks open on clock_tree (runs/r08_release.rst,
+doc/release_notes.rst).
 RTL freeze is declared at commit 6fcdb88, the last change to rtl/.
 
 ## Using it
