@@ -41,19 +41,22 @@ proc read_view_parasitics {corners} {
 # no driving cell, which write_timing_model would count into every arc of
 # the clock port, and the outputs no load, which it would add to the load
 # of every output table. The port budgets are taken from the clock edge, so
-# that each input can be given a delay of its own below.
+# that each input can be given a delay of its own below. Returns the
+# block's own set_driving_cell line.
 proc model_constraints {sdc_file model_sdc_file} {
     set channel [open $sdc_file r]
     set lines [split [read $channel] \n]
     close $channel
     set kept {}
     set changes 0
+    set block_drive ""
     foreach line $lines {
         if {[regexp {^set_load\s} $line]} {
             incr changes
             continue
         }
         if {[regexp {^set_driving_cell\s.*\[all_inputs\]$} $line]} {
+            set block_drive $line
             set line [string map {{[all_inputs]} {[all_inputs -no_clocks]}} $line]
             incr changes
         }
@@ -67,12 +70,13 @@ proc model_constraints {sdc_file model_sdc_file} {
         }
         lappend kept $line
     }
-    if {$changes < 4} {
+    if {$changes < 4 || $block_drive eq ""} {
         fail "$sdc_file has no set_load, set_driving_cell or port reference lines to replace"
     }
     set channel [open $model_sdc_file w]
     puts $channel [join $kept \n]
     close $channel
+    return $block_drive
 }
 
 # write_timing_model leaves out the timing derates, so every setup and hold
@@ -164,9 +168,45 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_db $build_dir/6_final.odb
     read_view_parasitics [list $corner]
 
-    model_constraints $sdc_file $build_dir/6_final_model.sdc
+    set block_drive [model_constraints $sdc_file $build_dir/6_final_model.sdc]
     set sdc_file $build_dir/6_final_model.sdc
     read_constraints
+
+    # The model is characterised with the slew that the block's driving cell
+    # gives at each clock port, but without the cell's delay. OpenSTA can't
+    # remove a driving cell, and set_input_transition does not override one,
+    # so the timer is cleared after the measurement and the parasitics and
+    # constraints are read again.
+    eval $block_drive
+    set data_inputs [all_inputs -no_clocks]
+    set clock_slews {}
+    foreach port [all_inputs] {
+        if {$port in $data_inputs} {
+            continue
+        }
+        foreach side {min max} {
+            foreach edge {rise fall} {
+                dict set clock_slews [get_name $port] $side $edge [get_property $port slew_${side}_${edge}]
+            }
+        }
+    }
+    if {[dict size $clock_slews] == 0} {
+        fail "no clock port in $sdc_file"
+    }
+    sta::clear_sta
+    read_view_parasitics [list $corner]
+    read_constraints
+    dict for {port sides} $clock_slews {
+        dict for {side edges} $sides {
+            dict for {edge slew} $edges {
+                set_input_transition -$side -$edge $slew [get_ports $port]
+            }
+        }
+        puts [format "Slew of %s at %s: %.2f to %.2f ps" $port $corner \
+            [tcl::mathfunc::min {*}[dict values [dict get $sides min]]] \
+            [tcl::mathfunc::max {*}[dict values [dict get $sides max]]]]
+    }
+
     # The model carries the block's own clock latency and no source latency
     set_clock_latency -source 0 [all_clocks]
     set name ${design}_[string tolower $corner]

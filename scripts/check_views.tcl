@@ -29,9 +29,10 @@ set groups {
     reg_in   {input  {reg_req reg_write reg_addr* reg_wdata*}}
     reg_out  {output {reg_ack reg_rdata*}}
 }
-# The models are characterised with an ideal clock edge at the clock pin,
-# where the block's own timing has the driving cell's slew, so the top
-# clocks the block about 5 ps early at SS and 2.5 ps at FF.
+# The models count each input's driving cell into its setup and hold
+# values, which the top adds again at its own port, and the top derates
+# every early delay of a model by one mean factor, so a group can differ
+# from the block by a few ps.
 set corners      {SS FF}
 set tolerance_ps 8.0
 
