@@ -465,10 +465,17 @@ column ahead of its column buffer. The paths into the history (new
 references and the synchronous reset) had 71 ps of setup slack at SS in
 r06, which bounds the lead.
 
-Balance is set after the tree is built. A column whose registers are clocked
-more than 15 ps ahead of the latest column gets one more buffer ahead of its
-column buffer, and a gate whose registers arrive more than 10 ps late is fed
-from the net ahead of its column buffer. The trunk nets keep twice the
+Each clock gate is placed at the centre of its registers before the tree
+is built, so that its own tree is compact and the gate joins the column of
+its registers. Balance is set after the tree is built. A column whose
+registers are clocked more than 15 ps ahead of the latest column gets one
+more buffer ahead of its column buffer. A column whose ungated registers
+alone are more than 12 ps ahead of the mean of all register clock pins
+(a small column gets a shallow tree) gets a BUFx8 ahead of their tree. A
+gate whose registers arrive more than 16 ps late is fed from an early band
+buffer on the net ahead of its column buffer, placed at the centre of its
+gates, and a gate more than 12 ps early gets a buffer ahead of its clock
+pin. The trunk nets keep twice the
 default spacing on M4 to M7 at the default width. clk_reg has a small tree of
 its own in the control region.
 

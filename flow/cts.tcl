@@ -64,6 +64,49 @@ proc mean_arrival_ps {iterms} {
     return [mean [lmap iterm $iterms { arrival_ps $iterm }]]
 }
 
+# Registers of a column outside its gated branches
+proc ungated_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clock_gates_* [$inst getName]]} {
+            continue
+        }
+        if {[is_clock_buffer $inst]} {
+            set sinks [concat $sinks [tree_sinks [[$inst findITerm Y] getNet]]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# One buffer ahead of a clock input pin, beside it
+proc insert_clock_buffer {name cell input} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $block $master $name]
+    lassign [$input getAvgXY] found x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set upstream [$input getNet]
+    $input disconnect
+    [$inst findITerm A] connect $upstream
+    [$inst findITerm Y] connect $net
+    $input connect $net
+    return $inst
+}
+
+# Mean arrival of a gate's registers against the mean of all clock pins
+proc gate_error_ps {gate} {
+    return [expr {[mean_arrival_ps [tree_sinks [[$gate findITerm GCLK] getNet]]] - $::sink_mean}]
+}
+
 # ------------------------------------------------------------------
 # Columns
 # ------------------------------------------------------------------
@@ -91,6 +134,43 @@ proc column_of {x} {
 }
 
 # ------------------------------------------------------------------
+# Clock gate placement
+# ------------------------------------------------------------------
+
+# The placer leaves many clock gates beside their enable logic, up to 20 um
+# from their registers and often on a column edge. Each gate moves to the
+# centre of its clock pins, so that its tree is compact and the gate joins
+# the column of its registers.
+set clock_net [[$block findBTerm clk_core] getNet]
+set moved_gates 0
+foreach iterm [$clock_net getITerms] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+            lassign [$sink getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {round([mean $xs]) - [$master getWidth] / 2}] \
+        [expr {round([mean $ys]) - [$master getHeight] / 2}]
+    incr moved_gates
+}
+detailed_placement
+puts "Clock gates placed at their clock pins: $moved_gates"
+
+# ------------------------------------------------------------------
 # Trunk
 # ------------------------------------------------------------------
 
@@ -103,11 +183,16 @@ set trunk_y     [expr {([$core yMin] + [$core yMax]) / 2}]
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_y     [expr {[$core yMin] + round(double($trunk_y - [$core yMin]) / $row_height) * $row_height}]
 
-proc add_clock_buffer {name x input_net} {
+proc add_clock_buffer {name x input_net {y ""}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::trunk_cell]
     set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] $::trunk_y
+    if {$y eq ""} {
+        set row_y $::trunk_y
+    } else {
+        set row_y [expr {[$::core yMin] + round(([dbu $y] - [$::core yMin]) / double($::row_height)) * $::row_height}]
+    }
+    $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] $row_y
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
@@ -124,7 +209,6 @@ set west_center [mean [lrange $column_centers 0 2]]
 set east_center [mean [lrange $column_centers 3 5]]
 set trunk_center [expr {($west_center + $east_center) / 2}]
 
-set clock_net   [[$block findBTerm clk_core] getNet]
 set entry_net   [add_clock_buffer clock_trunk_entry [expr {[um [$core xMin]] + 1.0}] $clock_net]
 set repeat_net  [add_clock_buffer clock_trunk_repeater [expr {$trunk_center / 2}] $entry_net]
 set center_net  [add_clock_buffer clock_trunk_center $trunk_center $repeat_net]
@@ -330,15 +414,37 @@ foreach net $column_nets name $column_names center $column_centers column_mean $
 detailed_placement
 estimate_parasitics -placement
 
-# The registers of a gate whose tree is wide, or whose gate stands far from
-# its band buffer, arrive late. Gates whose registers are more than 20 ps
-# behind the mean of all clock pins move to an early band of their column,
-# fed from the net ahead of the column buffer, one stage early.
-set late_limit 10.0
 set all_sinks [concat {*}[lmap net $column_nets { tree_sinks $net }]]
 set sink_mean [mean_arrival_ps $all_sinks]
 puts [format "Clock pins of clk_core %d, mean arrival %.1f ps at SS" [llength $all_sinks] $sink_mean]
 
+# A column with few ungated registers gets a shallow tree, which the column
+# mean hides behind its gated registers. Such a tree more than 12 ps ahead
+# of the mean gets a BUFx8 ahead of its root (about 23 ps at SS).
+set subtree_cell BUFx8_ASAP7_75t_L
+set early_limit -12.0
+foreach net $column_nets name $column_names {
+    set error [expr {[mean_arrival_ps [ungated_sinks $net]] - $sink_mean}]
+    puts [format "Column %-7s ungated registers %5.1f ps from the mean" $name $error]
+    if {$error < $early_limit} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![string match clock_gates_* [$inst getName]]} {
+                insert_clock_buffer [$inst getName]_delay $subtree_cell $iterm
+            }
+        }
+        puts "Column $name ungated tree gets a delay buffer"
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The registers of a gate whose tree is wide, or whose gate stands far from
+# its band buffer, arrive late. A gate more than 16 ps behind the mean moves
+# to an early band of its column, fed one stage early (about 22 ps), which
+# stands at the centre of its gates to keep its net short.
+set sink_mean [mean_arrival_ps $all_sinks]
+set late_limit 16.0
 set early_gates [dict create]
 foreach gate_net $gate_nets column_net $gate_columns {
     foreach iterm [$gate_net getITerms] {
@@ -346,7 +452,7 @@ foreach gate_net $gate_nets column_net $gate_columns {
             continue
         }
         set gate [$iterm getInst]
-        set error [expr {[mean_arrival_ps [tree_sinks [[$gate findITerm GCLK] getNet]]] - $sink_mean}]
+        set error [gate_error_ps $gate]
         if {$error > $late_limit} {
             dict lappend early_gates [lsearch $column_nets $column_net] $iterm
             puts [format "%-48s %5.1f ps late, to the early band" [$gate getName] $error]
@@ -356,12 +462,44 @@ foreach gate_net $gate_nets column_net $gate_columns {
 dict for {index iterms} $early_gates {
     set column_input [[[[lindex $column_nets $index] getFirstOutput] getInst] findITerm A]
     set name [lindex $column_names $index]
-    set early_net [add_clock_buffer clock_gates_${name}_early [lindex $column_centers $index] [$column_input getNet]]
+    set gate_xs {}
+    set gate_ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend gate_xs [um $x]
+        lappend gate_ys [um $y]
+    }
+    set early_net [add_clock_buffer clock_gates_${name}_early [mean $gate_xs] [$column_input getNet] [mean $gate_ys]]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $early_net
     }
     lappend gate_nets $early_net
+}
+detailed_placement
+estimate_parasitics -placement
+
+# A gate more than 12 ps ahead of the mean gets a buffer ahead of its clock
+# pin (16 ps and more at SS)
+set delayed_gates {}
+foreach gate_net $gate_nets {
+    foreach iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set gate [$iterm getInst]
+        set error [gate_error_ps $gate]
+        if {$error < $early_limit} {
+            lappend delayed_gates $gate
+            insert_clock_buffer [$gate getName]_delay $trunk_cell $iterm
+            puts [format "%-48s %5.1f ps early, gets a delay buffer" [$gate getName] $error]
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach gate $delayed_gates {
+    puts [format "%-48s %5.1f ps after its delay buffer" [$gate getName] [gate_error_ps $gate]]
 }
 
 # The history branches join their column ahead of its buffer
