@@ -447,37 +447,38 @@ workload's power, with 1.5 mW added for each 64x64 macro and 2.5 mW for the
 
 clk_core enters on the west edge and drives a trunk of BUFx12f buffers along
 the spine: an entry buffer at the edge, a repeater, a centre buffer, and a
-west and an east buffer that each feed three column buffers. The table
-column takes the table and delay regions and the phase columns the
-canceller, the last one with the control region. Below each column buffer,
-the tree builder clusters the registers of the column. The clock gates of a
-column are grouped in bands of up to eight by height, each band with its own
-buffer on the column net, and a gate with more than one register gets a tree
-of its own. The SRAM clock pins are gated by their port's enable and hang on
-the register tree like any other gated register.
+west and an east buffer that each feed three columns. The table column
+takes the table and delay regions and the phase columns the canceller, the
+last one with the control region. Each column has a head buffer, which
+feeds its column buffer, its gate bands and its history branch. Below each
+column buffer, the tree builder clusters the registers of the column. The
+clock gates of a column are grouped in bands of up to eight by height, each
+band with its own buffer on the head net, and a gate with more than one
+register gets a tree of its own. Each clock gate is placed at the centre of
+its registers before the tree is built, so that its tree is compact. The
+SRAM clock pins are gated by their port's enable and hang on the register
+tree like any other gated register.
 
 The reference history is clocked ahead of the rest on purpose. Its
 registers launch the longest paths of the block, into the first reduction
 stage of every phase, and in r06 they were clocked up to 50 ps after those
 loads, which cost more than the whole setup miss of that run. Each column's
 history registers therefore get a branch of their own, which joins the
-column ahead of its column buffer. The paths into the history (new
+column's head through one buffer. The paths into the history (new
 references and the synchronous reset) had 71 ps of setup slack at SS in
 r06, which bounds the lead.
 
-Each clock gate is placed at the centre of its registers before the tree
-is built, so that its own tree is compact and the gate joins the column of
-its registers. Balance is set after the tree is built. A column whose
-registers are clocked more than 15 ps ahead of the latest column gets one
-more buffer ahead of its column buffer. A column whose ungated registers
-alone are more than 12 ps ahead of the mean of all register clock pins
-(a small column gets a shallow tree) gets a BUFx8 ahead of their tree. A
-gate whose registers arrive more than 16 ps late is fed from an early band
-buffer on the net ahead of its column buffer, placed at the centre of its
-gates, and a gate more than 12 ps early gets a buffer ahead of its clock
-pin. The trunk nets keep twice the
-default spacing on M4 to M7 at the default width. clk_reg has a small tree of
-its own in the control region.
+Balance is set after the tree is built, on estimated parasitics at SS. A
+column whose registers are clocked more than 8 ps ahead of the latest
+column gets a delay buffer between its head and its column buffer for
+about every 22 ps, the last one sized down pass by pass until the column
+is within 3 ps. The bands reach the gates one stage early, and the root
+buffer of each gated tree is then sized down a step at a time until its
+registers are within 2 ps of the mean of the column trees. A gate still
+more than 6 ps early at the smallest root gets a buffer ahead of its clock
+pin. Gates of SRAM clock pins are left out of the balance. The trunk nets
+keep twice the default spacing on M4 to M7 at the default width. clk_reg
+has a small tree of its own in the control region.
 
 The project holds the skew of clk_core's register clock pins, rising edge,
 with the derates taken off, to 5% of the period (44.4 ps) at SS and FF,

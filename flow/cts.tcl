@@ -64,26 +64,6 @@ proc mean_arrival_ps {iterms} {
     return [mean [lmap iterm $iterms { arrival_ps $iterm }]]
 }
 
-# Registers of a column outside its gated branches
-proc ungated_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match clock_gates_* [$inst getName]]} {
-            continue
-        }
-        if {[is_clock_buffer $inst]} {
-            set sinks [concat $sinks [tree_sinks [[$inst findITerm Y] getNet]]]
-        } else {
-            lappend sinks $iterm
-        }
-    }
-    return $sinks
-}
-
 # One buffer ahead of a clock input pin, beside it
 proc insert_clock_buffer {name cell input} {
     set block [ord::get_db_block]
@@ -102,7 +82,27 @@ proc insert_clock_buffer {name cell input} {
     return $inst
 }
 
-# Mean arrival of a gate's registers against the mean of all clock pins
+# Root buffer of the tree below a gate of registers, or nothing for a gate
+# without a tree or with an SRAM among its clock pins
+proc gated_root {gate} {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![is_clock_buffer [lindex $loads 0]]} {
+        return ""
+    }
+    foreach sink [tree_sinks [[$gate findITerm GCLK] getNet]] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+            return ""
+        }
+    }
+    return [lindex $loads 0]
+}
+
+# Mean arrival of a gate's registers against the mean of the other registers
 proc gate_error_ps {gate} {
     return [expr {[mean_arrival_ps [tree_sinks [[$gate findITerm GCLK] getNet]]] - $::sink_mean}]
 }
@@ -183,16 +183,11 @@ set trunk_y     [expr {([$core yMin] + [$core yMax]) / 2}]
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_y     [expr {[$core yMin] + round(double($trunk_y - [$core yMin]) / $row_height) * $row_height}]
 
-proc add_clock_buffer {name x input_net {y ""}} {
+proc add_clock_buffer {name x input_net} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::trunk_cell]
     set inst [odb::dbInst_create $block $master $name]
-    if {$y eq ""} {
-        set row_y $::trunk_y
-    } else {
-        set row_y [expr {[$::core yMin] + round(([dbu $y] - [$::core yMin]) / double($::row_height)) * $::row_height}]
-    }
-    $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] $row_y
+    $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] $::trunk_y
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
@@ -215,10 +210,15 @@ set center_net  [add_clock_buffer clock_trunk_center $trunk_center $repeat_net]
 set west_net    [add_clock_buffer clock_trunk_west $west_center $center_net]
 set east_net    [add_clock_buffer clock_trunk_east $east_center $center_net]
 
+# Each column has a head buffer, which feeds its column buffer, its gate
+# bands and its history branch.
+set head_nets   {}
 set column_nets {}
 foreach name $column_names center $column_centers index {0 1 2 3 4 5} {
     set half_net [expr {$index < 3 ? $west_net : $east_net}]
-    lappend column_nets [add_clock_buffer clock_column_$name $center $half_net]
+    set head_net [add_clock_buffer clock_column_${name}_head $center $half_net]
+    lappend head_nets $head_net
+    lappend column_nets [add_clock_buffer clock_column_$name $center $head_net]
 }
 
 # Register clock pins move from the port net to the buffer of their column.
@@ -265,14 +265,14 @@ dict for {index net} $history_nets {
 }
 
 # The gates of a column are split into bands of at most eight by height,
-# each with its own buffer beside the column buffer. A gate and the buffer
-# of its gated tree take about as long as the upper levels of the column
-# tree, so the band buffers hang on the column net. They join it after the
-# tree is built, since the tree builder would take them for sinks, and wait
-# on the half trunk until then.
+# each with its own buffer beside the column buffer. A band, a gate and the
+# root of its gated tree take about as long as the column buffer and the
+# upper levels of the column tree, so the band buffers hang on the head
+# net. They join it after the tree is built, since the tree builder would
+# take them for sinks, and wait on the half trunk until then.
 set gate_band_size 8
-set gate_nets {}
-set gate_columns {}
+set gate_nets  {}
+set gate_heads {}
 dict for {index iterms} $gates_of {
     set name [lindex $column_names $index]
     set half_net [expr {$index < 3 ? $west_net : $east_net}]
@@ -290,7 +290,7 @@ dict for {index iterms} $gates_of {
             $iterm connect $gate_net
         }
         lappend gate_nets $gate_net
-        lappend gate_columns [lindex $column_nets $index]
+        lappend gate_heads [lindex $head_nets $index]
     }
     puts [format "Column %-7s %5d clock gates in %d bands" $name [llength $iterms] $bands]
 }
@@ -341,10 +341,10 @@ clock_tree_synthesis \
     -buf_list [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L $tree_cell] \
     -sink_clustering_enable \
     -repair_clock_nets
-foreach gate_net $gate_nets column_net $gate_columns {
+foreach gate_net $gate_nets head_net $gate_heads {
     set input [[[$gate_net getFirstOutput] getInst] findITerm A]
     $input disconnect
-    $input connect $column_net
+    $input connect $head_net
 }
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -396,118 +396,127 @@ estimate_parasitics -placement
 # Balance
 # ------------------------------------------------------------------
 
-# A column whose clock pins arrive more than 15 ps ahead of the latest
-# column gets one more buffer ahead of its column buffer, about 25 ps at SS.
-# The table column, whose tree reaches around the SRAMs, is the late one.
-set column_means [lmap net $column_nets { mean_arrival_ps [tree_sinks $net] }]
-set latest [tcl::mathfunc::max {*}$column_means]
-foreach net $column_nets name $column_names center $column_centers column_mean $column_means {
-    puts [format "Column %-7s mean arrival %.1f ps at SS" $name $column_mean]
-    if {$latest - $column_mean > 15.0} {
-        set input [[[$net getFirstOutput] getInst] findITerm A]
-        set delay_net [add_clock_buffer clock_column_${name}_delay $center [$input getNet]]
-        $input disconnect
-        $input connect $delay_net
-        puts "Column $name gets a delay buffer"
-    }
+# The registers of each column are held to the latest column. A column more
+# than 8 ps early gets a buffer between its head and its column buffer for
+# about every 22 ps, so that its gates keep their timing, and the last one
+# is sized down pass by pass. A BUFx12f adds about 16 ps at SS, and the
+# smaller sizes more.
+set delay_cells {
+    BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 }
-detailed_placement
-estimate_parasitics -placement
-
-set all_sinks [concat {*}[lmap net $column_nets { tree_sinks $net }]]
-set sink_mean [mean_arrival_ps $all_sinks]
-puts [format "Clock pins of clk_core %d, mean arrival %.1f ps at SS" [llength $all_sinks] $sink_mean]
-
-# A column with few ungated registers gets a shallow tree, which the column
-# mean hides behind its gated registers. Such a tree more than 12 ps ahead
-# of the mean gets a BUFx8 ahead of its root (about 23 ps at SS).
-set subtree_cell BUFx8_ASAP7_75t_L
-set early_limit -12.0
-foreach net $column_nets name $column_names {
-    set error [expr {[mean_arrival_ps [ungated_sinks $net]] - $sink_mean}]
-    puts [format "Column %-7s ungated registers %5.1f ps from the mean" $name $error]
-    if {$error < $early_limit} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && ![string match clock_gates_* [$inst getName]]} {
-                insert_clock_buffer [$inst getName]_delay $subtree_cell $iterm
+set column_delays [dict create]
+for {set pass 1} {$pass <= 8} {incr pass} {
+    set column_means [lmap net $column_nets { mean_arrival_ps [tree_sinks $net] }]
+    set latest [tcl::mathfunc::max {*}$column_means]
+    set changes 0
+    foreach net $column_nets name $column_names column_mean $column_means {
+        set error [expr {$column_mean - $latest}]
+        puts [format "Pass %d column %-7s %6.1f ps from the latest" $pass $name $error]
+        if {[dict exists $column_delays $name]} {
+            set delay [lindex [dict get $column_delays $name] end]
+            set size [lsearch $delay_cells [[$delay getMaster] getName]]
+            if {$error < -3.0 && $size < [llength $delay_cells] - 1} {
+                $delay swapMaster [[ord::get_db] findMaster [lindex $delay_cells [expr {$size + 1}]]]
+                incr changes
+            } elseif {$error > 3.0 && $size > 0} {
+                $delay swapMaster [[ord::get_db] findMaster [lindex $delay_cells [expr {$size - 1}]]]
+                incr changes
             }
+        } elseif {$error < -8.0} {
+            set count [expr {max(1, round(-$error / 22.0))}]
+            for {set index 1} {$index <= $count} {incr index} {
+                set input [[[$net getFirstOutput] getInst] findITerm A]
+                dict lappend column_delays $name [insert_clock_buffer clock_column_${name}_delay$index \
+                    [lindex $delay_cells 0] $input]
+            }
+            incr changes
         }
-        puts "Column $name ungated tree gets a delay buffer"
     }
+    if {$changes == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
+dict for {name delays} $column_delays {
+    puts "Column $name delay buffers [lmap delay $delays { [$delay getMaster] getName }]"
+}
 
-# The registers of a gate whose tree is wide, or whose gate stands far from
-# its band buffer, arrive late. A gate more than 16 ps behind the mean moves
-# to an early band of its column, fed one stage early (about 22 ps), which
-# stands at the centre of its gates to keep its net short.
-set sink_mean [mean_arrival_ps $all_sinks]
-set late_limit 16.0
-set early_gates [dict create]
-foreach gate_net $gate_nets column_net $gate_columns {
-    foreach iterm [$gate_net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set gate [$iterm getInst]
-        set error [gate_error_ps $gate]
-        if {$error > $late_limit} {
-            dict lappend early_gates [lsearch $column_nets $column_net] $iterm
-            puts [format "%-48s %5.1f ps late, to the early band" [$gate getName] $error]
-        }
-    }
+# The gates are then held to the mean of the other registers. The bands
+# bring them early, and the root buffer of each gated tree is sized down a
+# step at a time until its registers meet the mean. The sizes are ordered
+# by the delay they add to a tap's tree at SS (up to about 22 ps). A gate
+# still early at the smallest root gets a buffer ahead of its clock pin
+# (16 to 28 ps) and starts again from the largest root. Gates of SRAM
+# clock pins keep their size, since sign-off times each SRAM path with its
+# own clock arrival.
+set ungated [concat {*}[lmap net $column_nets { tree_sinks $net }]]
+set root_cells {
+    BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
 }
-dict for {index iterms} $early_gates {
-    set column_input [[[[lindex $column_nets $index] getFirstOutput] getInst] findITerm A]
-    set name [lindex $column_names $index]
-    set gate_xs {}
-    set gate_ys {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        lappend gate_xs [um $x]
-        lappend gate_ys [um $y]
-    }
-    set early_net [add_clock_buffer clock_gates_${name}_early [mean $gate_xs] [$column_input getNet] [mean $gate_ys]]
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $early_net
-    }
-    lappend gate_nets $early_net
-}
-detailed_placement
-estimate_parasitics -placement
-
-# A gate more than 12 ps ahead of the mean gets a buffer ahead of its clock
-# pin (16 ps and more at SS)
-set delayed_gates {}
+set tuned_gates {}
 foreach gate_net $gate_nets {
     foreach iterm [$gate_net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set gate [$iterm getInst]
-        set error [gate_error_ps $gate]
-        if {$error < $early_limit} {
-            lappend delayed_gates $gate
-            insert_clock_buffer [$gate getName]_delay $trunk_cell $iterm
-            puts [format "%-48s %5.1f ps early, gets a delay buffer" [$gate getName] $error]
+        if {[$iterm isInputSignal] && [gated_root [$iterm getInst]] ne ""} {
+            lappend tuned_gates [$iterm getInst]
         }
     }
 }
+for {set pass 1} {$pass <= 20} {incr pass} {
+    set sink_mean [mean_arrival_ps $ungated]
+    set changes 0
+    set delayed 0
+    foreach gate $tuned_gates {
+        set root [gated_root $gate]
+        set size [lsearch $root_cells [[$root getMaster] getName]]
+        if {$size < 0} {
+            continue
+        }
+        set error [gate_error_ps $gate]
+        if {$size == [llength $root_cells] - 1 && $error < -6.0} {
+            set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+            if {[string match *_delay [[$driver getInst] getName]]} {
+                continue
+            }
+            insert_clock_buffer [$gate getName]_delay [lindex $root_cells 0] [$gate findITerm CLK]
+            $root swapMaster [[ord::get_db] findMaster [lindex $root_cells 0]]
+            incr delayed
+        } elseif {$error < -2.0 && $size < [llength $root_cells] - 1} {
+            $root swapMaster [[ord::get_db] findMaster [lindex $root_cells [expr {$size + 1}]]]
+            incr changes
+        } elseif {$error > 2.0 && $size > 0} {
+            $root swapMaster [[ord::get_db] findMaster [lindex $root_cells [expr {$size - 1}]]]
+            incr changes
+        }
+    }
+    if {$delayed > 0} {
+        detailed_placement
+    }
+    estimate_parasitics -placement
+    puts "Root sizing pass $pass: $changes steps, $delayed delay buffers"
+    if {$changes + $delayed == 0} {
+        break
+    }
+}
+set sink_mean [mean_arrival_ps $ungated]
+foreach gate $tuned_gates {
+    puts [format "%-48s %-20s %5.1f ps from the mean" [$gate getName] \
+        [[[gated_root $gate] getMaster] getName] [gate_error_ps $gate]]
+}
 detailed_placement
 estimate_parasitics -placement
-foreach gate $delayed_gates {
-    puts [format "%-48s %5.1f ps after its delay buffer" [$gate getName] [gate_error_ps $gate]]
-}
+set all_sinks [concat {*}[lmap net [concat $column_nets $gate_nets] { tree_sinks $net }]]
 
-# The history branches join their column ahead of its buffer
+# The history branches join the head of their column through one buffer,
+# so that they lead the column by about the same time whatever delay its
+# own registers were given.
 dict for {index net} $history_nets {
-    set column_input [[[[lindex $column_nets $index] getFirstOutput] getInst] findITerm A]
     set input [[[$net getFirstOutput] getInst] findITerm A]
     $input disconnect
-    $input connect [$column_input getNet]
+    $input connect [lindex $head_nets $index]
+    insert_clock_buffer [[$input getInst] getName]_delay $trunk_cell $input
 }
 detailed_placement
 estimate_parasitics -placement
