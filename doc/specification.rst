@@ -476,7 +476,14 @@ is within 3 ps. The bands reach the gates one stage early, and the root
 buffer of each gated tree is then sized down a step at a time until its
 registers are within 2 ps of the mean of the column trees. A gate still
 more than 6 ps early at the smallest root gets a buffer ahead of its clock
-pin. Gates of SRAM clock pins are left out of the balance. The trunk nets
+pin. Gates of SRAM clock pins are left out of the balance.
+
+The routed tree is trimmed on its extracted parasitics, in the routed
+repair ahead of timing repair, by the measure that the project's skew
+limit uses. The leaf group clocked last gets an SLVT driver (or its parent
+does), which keeps the wires, and the group clocked first a driver one size
+smaller, whose nets are routed again. A change stays only where it narrows
+the spread and keeps the clock slew at its registers within 80 ps. The trunk nets
 keep twice the default spacing on M4 to M7 at the default width. clk_reg
 has a small tree of its own in the control region.
 

@@ -76,6 +76,104 @@ proc load_routed_timing {spef_file} {
     release_scan_enable
 }
 
+# Early and late arrival in ps of each register clock pin, by leaf driver
+proc leaf_arrivals {} {
+    sta::worst_slack_cmd max
+    set skip [::clock_arrival::macros]
+    set key [list clk_core SS rise]
+    set groups [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [$pin instance]
+        if {[[$inst cell] name] in $skip || [string match $::trim_history [sta::get_full_name $inst]]} {
+            continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} {
+            continue
+        }
+        set times {}
+        foreach side {min max} {
+            set found [::clock_arrival::edges $vertex $edge $side]
+            if {[dict exists $found $key]} {
+                lappend times [expr {[dict get $found $key] * 1e12}]
+            }
+        }
+        if {[llength $times] != 2} {
+            continue
+        }
+        set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        dict lappend groups [$driver getName] $times
+    }
+    return $groups
+}
+
+# Earliest early and latest late arrival of each group, and the spread
+proc group_extremes {groups} {
+    set extremes [dict create]
+    dict for {name times} $groups {
+        dict set extremes $name [list [tcl::mathfunc::min {*}[lmap pair $times { lindex $pair 0 }]] \
+            [tcl::mathfunc::max {*}[lmap pair $times { lindex $pair 1 }]]]
+    }
+    return $extremes
+}
+
+proc spread_ps {extremes} {
+    set early [tcl::mathfunc::min {*}[lmap {name pair} $extremes { lindex $pair 0 }]]
+    set late  [tcl::mathfunc::max {*}[lmap {name pair} $extremes { lindex $pair 1 }]]
+    return [list [expr {$late - $early}] $early $late]
+}
+
+proc leaf_slew_ps {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+                -filter "name == [[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max] * 1.0)}]
+        }
+    }
+    return $worst
+}
+
+# A new master for a driver, kept if the spread narrows or, at equal
+# spread, the group's own extreme moves inwards
+proc try_master {inst master side before} {
+    set name [$inst getName]
+    lassign [spread_ps $before] spread
+    set old [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set after [group_extremes [leaf_arrivals]]
+    lassign [spread_ps $after] new_spread
+    set inwards 0
+    if {[dict exists $before $name] && [dict exists $after $name]} {
+        set index [expr {$side eq "late" ? 1 : 0}]
+        set moved [expr {[lindex [dict get $after $name] $index] - [lindex [dict get $before $name] $index]}]
+        set inwards [expr {$side eq "late" ? $moved < -0.05 : $moved > 0.05}]
+    }
+    if {($new_spread < $spread - 0.05 || ($new_spread <= $spread + 0.01 && $inwards)) &&
+        [leaf_slew_ps $inst] <= $::trim_slew_limit} {
+        puts [format "Trim %-44s %-22s %-5s spread %.1f -> %.1f ps" $name $master $side $spread $new_spread]
+        return 1
+    }
+    $inst swapMaster $old
+    return 0
+}
+
+proc extreme_group {extremes side} {
+    set found ""
+    dict for {name pair} $extremes {
+        if {$found eq ""} {
+            set found $name
+        } elseif {$side eq "late" && [lindex $pair 1] > [lindex [dict get $extremes $found] 1]} {
+            set found $name
+        } elseif {$side eq "early" && [lindex $pair 0] < [lindex [dict get $extremes $found] 0]} {
+            set found $name
+        }
+    }
+    return $found
+}
+
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
@@ -98,6 +196,65 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/5_3_route_repair.spef
 }
+
+# The routed tree's skew is read as the clock-tree check reads it: rising
+# edges of clk_core at SS, early and late, with the derates off, over the
+# registers outside the reference history. The leaf group at the late end
+# gets an SLVT driver, which keeps its wires, and the group at the early
+# end a driver one size smaller, whose nets are routed again. A change is
+# kept only where it narrows the spread, and the clock slew at the group's
+# pins stays within 80 ps.
+set trim_history {reference_history.history*}
+set trim_sizes {
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+}
+set trim_slew_limit 80.0
+
+unset_timing_derate
+set extremes [group_extremes [leaf_arrivals]]
+lassign [spread_ps $extremes] spread early late
+puts [format "Clock spread before the trim %.1f ps at SS (%.1f to %.1f ps)" $spread $early $late]
+set spread_before $spread
+set trimmed 0
+for {set round 1} {$round <= 12} {incr round} {
+    set changes 0
+
+    # Late end: SLVT on the leaf driver, else on its parent
+    set extremes [group_extremes [leaf_arrivals]]
+    set inst [$block findInst [extreme_group $extremes late]]
+    set parent [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    foreach candidate [list $inst $parent] {
+        set master [[$candidate getMaster] getName]
+        if {[string match BUF*_L $master] &&
+            [try_master $candidate [regsub {_L$} $master _SL] late $extremes]} {
+            incr changes
+            break
+        }
+    }
+
+    # Early end: the leaf driver one size smaller
+    set extremes [group_extremes [leaf_arrivals]]
+    set inst [$block findInst [extreme_group $extremes early]]
+    set size [lsearch $trim_sizes [[$inst getMaster] getName]]
+    if {$size > 0 && [try_master $inst [lindex $trim_sizes [expr {$size - 1}]] early $extremes]} {
+        incr changes
+    }
+
+    incr trimmed $changes
+    if {$changes == 0} {
+        break
+    }
+}
+set extremes [group_extremes [leaf_arrivals]]
+lassign [spread_ps $extremes] spread early late
+puts [format "Clock spread after the trim %.1f ps at SS (%.1f to %.1f ps), %d drivers changed" \
+    $spread $early $late $trimmed]
+
+# The derates and port budgets come back with the constraints
+read_constraints
+release_scan_enable
+
 # Slew and capacitance were left unrepaired after routing in r06 (17
 # pins over the limit at SS), so the electrical repair runs first.
 repair_design -slew_margin 10 -cap_margin 10
@@ -136,7 +293,8 @@ global_route -end_incremental
 # routed nets a second time.
 save_stage 5_3_route_repair
 
-set figures [dict create nets_changed_by_repair [llength $timing_nets] shift_hold_before_ss_ff_ps $shift_hold_before]
+set figures [dict create nets_changed_by_repair [llength $timing_nets] shift_hold_before_ss_ff_ps $shift_hold_before \
+    clock_spread_before_after_trim_ss_ps [format "%.1f %.1f" $spread_before $spread] clock_drivers_trimmed $trimmed]
 dict for {key value} $before {
     dict set figures before_$key $value
 }
