@@ -183,19 +183,9 @@ set before [timing_figures]
 puts "Before the ECO: $before"
 
 set snapshot [placement_snapshot]
-# Trees built from the global routes that the database keeps miss pins
-# on some nets, which stops rebuffering (RSZ-0074). Setup is therefore
-# repaired by sizing, threshold and pin swaps alone, and only hold repair
-# adds buffers. Nets that repair changes are estimated from placement,
-# and every other net keeps its extracted parasitics, read again over
-# the estimates. The incremental route starts first, since repair with
-# the database's routes and no router session crashes in swapMaster.
-# Placement estimates ran about 10 ps short here, hence the margin.
+# The incremental route starts first, since resizing with the database's
+# routes and no router session crashes in swapMaster.
 global_route -start_incremental
-estimate_parasitics -placement
-foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/5_3_route_repair.spef
-}
 
 # The routed tree's skew is read as the clock-tree check reads it: rising
 # edges of clk_core at SS, early and late, with the derates off, over the
@@ -254,6 +244,19 @@ puts [format "Clock spread after the trim %.1f ps at SS (%.1f to %.1f ps), %d dr
 # The derates and port budgets come back with the constraints
 read_constraints
 release_scan_enable
+
+# Trees built from the global routes that the database keeps miss pins
+# on some nets, which stops rebuffering (RSZ-0074). Setup is therefore
+# repaired by sizing, threshold and pin swaps alone, and only hold repair
+# adds buffers. Nets that repair changes are estimated from placement,
+# and every other net keeps its extracted parasitics, read again over
+# the estimates. Placement estimates ran about 10 ps short here, hence the
+# margin. The trim's resized cells leave the parasitics inconsistent for
+# repair (EST-0104) until they are estimated again.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/5_3_route_repair.spef
+}
 
 # Slew and capacitance were left unrepaired after routing in r06 (17
 # pins over the limit at SS), so the electrical repair runs first.
