@@ -12,12 +12,15 @@ register port, its clock and the scan ports on the east edge. The outline is
 fixed, and the pins of each group lie on the edge that faces its neighbour
 (doc/interface.rst, section 1).
 
-Figures marked r07 come from the final database and sign-off run of r07,
-which ends in SIGNOFF PASS. The block is still not signed off as a whole,
-because two of the project's own checks miss: the clock skew among the core
-registers outside the reference history (section 5) and the hold of the SS
-model at the equalizer inputs (section 2). Both stand in signoff/pending
-(README). The figures are renewed with every release run.
+Figures marked r10 come from the final database and sign-off run of r10.
+In that run sign-off passed every check but the one that holds handoff/ to
+a fresh build, since handoff/ still held the views of r07. With the views
+of r10 committed, ``make signoff`` on the same build ends in SIGNOFF PASS
+with every one of the project's own checks passing, among them the clock
+skew of the core registers outside the reference history (section 5) for
+the first time, and ``make check-views`` passes as well (section 2).
+signoff/pending holds no item. The figures are renewed with every release
+run.
 
 2 Hand-off views
 ================
@@ -68,31 +71,33 @@ input's driving cell (BUFx4_ASAP7_75t_L, about 1 ps, which a top counts
 again for its own driver). The clock-to-output tables hold
 the late path without derates. A top applies its late derate (1.05) to
 them as to any cell, and in place of its early derate the factor in the
-SDC variable ``model_early_derate`` (r07: 0.905 at SS and 0.912 at FF, in
+SDC variable ``model_early_derate`` (r10: 0.906 at SS and 0.913 at FF, in
 both modes), so that the early arrival at the outputs matches the
 block's. The models cover the functional mode, so the scan ports have no
-arcs, and their setup and hold values are single numbers, taken with an
-ideal clock edge at the clock pin.
+arcs, and their setup and hold values are single numbers. Each clock port
+of a model is given the slew that the block's driving cell gives it (r10:
+14.4 to 16.0 ps for clk_core at SS), without the cell's delay, so that the
+first trunk buffer inside the model switches as it does in the block.
 
 ``make check-views`` instances the block from the LEF and a model in a small
 top, with every block port on a chip port of its name, reads the functional
 SDC and compares the worst setup and hold slack of each port group with the
-block's own on its database and SPEF, at SS and FF. Its tolerance is 8 ps:
-the top clocks the model without the slew that the driving cell gives the
-block's clock port, which moves every port path by about 5 ps at SS and
-2.5 ps at FF. On r07 the model's slacks lie within 8.09 ps of the block's at
-SS and 3.73 ps at FF, the largest on the hold paths of the equalizer inputs
-(66.69 ps in the model against 58.60 ps in the block at SS). The SS figure is
-0.09 ps over the tolerance, so ``make check-views`` fails on r07. The models
+block's own on its database and SPEF, at SS and FF. Its tolerance is 8 ps,
+because a model counts each input's driving cell into its setup and hold
+values, which the top adds again at its own port, and the top derates every
+early delay of a model by one mean factor. On r10 the models' slacks lie
+within 3.62 ps of the block's at SS and 1.59 ps at FF, the largest on the
+hold paths of the register port outputs (104.16 ps in the model against
+100.54 ps in the block at SS), and ``make check-views`` passes. The models
 read the hold slack of every input group higher than the block does, by up
-to 8.1 ps at SS and 3.7 ps at FF (r07), so a top that checks input hold on
-the models should keep that much margin.
+to 3.1 ps at SS and 1.6 ps at FF on the equalizer inputs (r10), so a top
+that checks input hold on the models should keep that much margin.
 
 3 Outline and pins
 ==================
 
 The die is 280.800 x 70.200 um. The LEF is the authority for every pin
-position. The signal pins are grouped as follows (r07, as in r06).
+position. The signal pins are grouped as follows (r10, unchanged since r06).
 
 .. table:: Pin groups
 
@@ -127,24 +132,25 @@ x 4.68 um, VSS from x 2.28 um). The top connects to them from above, through
 V9 from its Pad-layer straps or bumps. Every strap should be reached, since
 the block's drop figure assumes a supply on all of them. Below the M9 pins,
 the M8 straps reach the M6 straps through vertical M7 straps, 0.544 um wide
-at a pitch of 10.8 um (r07 grid, doc/specification.rst, section 7.3).
+at a pitch of 10.8 um (r10 grid, doc/specification.rst, section 7.3).
 
 The static drop below was taken by sign-off at the workload's power
-(93.2 mW at TT, r07), with an ideal supply on each rail's 26 pins. The
-register files draw their Liberty power in it, 7.5 to 7.6 mW for each 64x64
-and 8.7 mW for the 128x64, which is more than the 1.5 mW and 2.5 mW that the
-specification's limit assumes. Their views are typical only, so the figures
-are estimates. The worst drop lies at the table's register files (working
-copy 3 on VDD, working copy 0 on VSS). The drops of the block and the top
-add, so the specification's limit of 3% per rail is shared between them.
+(93.3 mW at TT, r10), with an ideal supply on each rail's 26 pins. In it
+each 64x64 register file draws 7.5 to 7.6 mW and the 128x64 8.7 mW, which
+is its Liberty power (6.0 to 6.1 mW and 6.2 mW) with the 1.5 mW and 2.5 mW
+of the specification's limit added. Their views are typical only, so the
+figures are estimates. The worst drop lies at the table's register files
+(working copy 3 on VDD, working copy 0 on VSS). The drops of the block and
+the top add, so the specification's limit of 3% per rail is shared between
+them.
 
-.. table:: Static drop (r07, estimate)
+.. table:: Static drop (r10, estimate)
 
    ====== =============== ============= ==========================
    Rail   Drop            Share of 3%   Left for the top's grid
    ====== =============== ============= ==========================
    VDD    13.4 mV, 1.92%  64%           1.08% of the supply
-   VSS    11.4 mV, 1.63%  54%           1.37% of the supply
+   VSS    11.4 mV, 1.62%  54%           1.38% of the supply
    ====== =============== ============= ==========================
 
 5 Clocks
@@ -155,50 +161,50 @@ registers, so the top must clock each neighbour's port registers that much
 after the block's clock pin. The mean arrival below is sign-off's, with the
 driving cell at the clock port and the 5% derates. The models state the
 nominal spread from the clock pin on (their minimum and maximum clock-tree
-path, rising edge), without the driving cell's delay of about 4 ps at SS
-and 2 ps at FF.
+path, rising edge), with the driving cell's slew at the pin but without its
+delay, which is about 4 ps at SS and 2 ps at FF for clk_core and 5 ps and
+3 ps for clk_reg (r10).
 
-.. table:: Clock insertion delay (r07, ps)
+.. table:: Clock insertion delay (r10, ps)
 
    ========== ======= ============ =================
    Clock      Corner  Mean arrival Model, min to max
    ========== ======= ============ =================
-   clk_core   SS      280.1        208.1 to 307.7
-   clk_core   FF      180.1        137.0 to 216.1
-   clk_reg    SS      58.3         44.7 to 53.2
-   clk_reg    FF      35.4         28.1 to 34.0
+   clk_core   SS      290.7        230.0 to 304.8
+   clk_core   FF      183.5        146.1 to 196.4
+   clk_reg    SS      58.4         49.6 to 58.6
+   clk_reg    FF      35.5         30.3 to 36.2
    ========== ======= ============ =================
 
 The reference history registers (180 clock pins of clk_core) are clocked
 early on purpose. They launch the longest paths of the block, into the first
 reduction stage of every phase, and a branch of their own gives those paths
 more of the period (doc/specification.rst, section 7.4). Their mean arrival
-leads that of the other registers by 42.1 ps at SS and 27.3 ps at FF (r07,
+leads that of the other registers by 41.7 ps at SS and 26.2 ps at FF (r10,
 without derates). No port budget starts or ends at them, so the ports do not
 see the lead, but the models' minimum clock-tree path belongs to a history
 register. A top that balances its clock tree against the block's insertion
 delay should therefore use the mean arrival above, or the reference arrival
-of section 7, and not the models' minimum, which lies about 70 ps below the
+of section 7, and not the models' minimum, which lies about 60 ps below the
 mean at SS.
 
-Among the other clk_core registers the arrival spreads over 69.0 ps at SS
-and 63.9 ps at FF (r07). This is more than the 44.4 ps that the project's
-clock_tree check allows, and the item is open. Sign-off times every path
-with this skew and passes. The port registers lie within 19.4 ps of the
-mean arrival at SS and 13.6 ps at FF (r07), inside sign-off's limit of
+Among the other clk_core registers the arrival spreads over 37.1 ps at SS
+and 31.8 ps at FF, and within the history over 32.0 ps and 21.1 ps (r10,
+without derates). This is inside the 44.4 ps that the project's clock_tree
+check allows, and the check passes. The port registers lie within 10.4 ps
+of the mean arrival at SS and 9.2 ps at FF (r10), inside sign-off's limit of
 44.4 ps.
 
-Setup and hold pass sign-off in both modes at SS, TT and FF (r07). The
-worst functional hold slack that the block keeps is 20.8 ps at SS and
-14.1 ps at FF. The FF figure is on the write address of the 128x64 register
-file and rests on its typical-only views, so it is an estimate. On paths
-from the inputs the worst hold slack is 28.0 ps at SS, from
-``afe_adc_sample[19]``, and 15.3 ps at FF, from ``reg_addr[9]``, with
-15.7 ps on the AFE inputs and 17.7 ps on the PCS inputs (r07). The top's own
-variation comes on top of it, so hold at the PCS and AFE inputs should be
-checked in flat timing with the netlist and SPEF. Scan shift mode keeps the
-same worst hold slack, and its chain inputs keep at least 17.5 ps at FF,
-from ``scan_in[7]`` (r07).
+Setup and hold pass sign-off in both modes at SS, TT and FF (r10). The
+worst functional hold slack that the block keeps is 29.8 ps at SS and
+14.2 ps at FF, both on scan connections between registers (tap accumulators
+at SS, the pattern table at FF). On paths from the inputs the worst hold
+slack is 37.3 ps at SS, from ``afe_adc_sample[2]``, and 15.2 ps at FF, from
+``reg_addr[9]``, with 15.6 ps on the AFE inputs and 19.0 ps on the PCS
+inputs (r10). The top's own variation comes on top of it, so hold at the
+PCS and AFE inputs should be checked in flat timing with the netlist and
+SPEF. Scan shift mode keeps the same worst hold slack, and its chain inputs
+keep at least 17.2 ps at FF, from ``scan_in[7]`` (r10).
 
 6 Neighbour agreements
 ======================
@@ -256,19 +262,19 @@ The resets are asynchronous and the register clock is asynchronous to the
 core clock. Neither needs a phase relation at the chip level.
 
 The reference register's arrival, which the hand-off SDC files carry as
-latency, is given below for the functional mode (r07). The shift mode's
-reference register is another, and its clk_core figures lie up to 2.4 ps
-lower.
+latency, is given below for the functional mode (r10). The shift mode's
+reference register is another, and its clk_core figures differ from these
+by less than 1 ps.
 
-.. table:: Reference arrival (r07, ps)
+.. table:: Reference arrival (r10, ps)
 
    ========== ======= ======= =======
    Clock      Corner  Early   Late
    ========== ======= ======= =======
-   clk_core   SS      259.00  301.13
-   clk_core   FF      167.27  193.18
-   clk_reg    SS      52.43   64.21
-   clk_reg    FF      32.48   38.57
+   clk_core   SS      269.55  312.06
+   clk_core   FF      170.69  195.98
+   clk_reg    SS      52.42   64.21
+   clk_reg    FF      32.50   38.60
    ========== ======= ======= =======
 
 8 Resets and start-up
@@ -298,7 +304,7 @@ doc/interface.rst, section 2.
 ======
 
 Eight scan chains are stitched by placement. Chain 7 holds the 83 ``clk_reg``
-flops and chains 0 to 6 the ``clk_core`` flops, 488 or 489 each (r07), so no
+flops and chains 0 to 6 the ``clk_core`` flops, 488 or 489 each (r10), so no
 chain crosses a clock. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 

@@ -1,18 +1,132 @@
-==========================
-echo_dpd 1.0 release notes
-==========================
+======================
+echo_dpd release notes
+======================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 hands echo_dpd to chip integration with every target of the
+specification met: the echo canceller and transmit-DAC predistorter of one
+port, hardened flat on ASAP7 at 1.125 GHz. Its views are built by
+``make views`` from the final database of run r10 (runs/r10_clock_tree.rst).
+Against 1.0 it has a new clock tree, balanced by sizing and trimmed after
+routing, whose skew now meets the project's limit, and timing models that
+carry the slew of the block's clock ports, which the integrator's check
+now passes. The RTL, the outline, the pins and the grid are those of 1.0.
+
+1.2 Contents
+------------
+
+The release consists of the same eight views as 1.0 (section 2.2), built
+from r10. The LEF is unchanged. The Liberty models and the SDC files are
+new, and handoff/ holds them.
+
+1.3 Results
+-----------
+
+The table below holds the specification's targets against the figures of
+run r10, on extracted parasitics.
+
+.. table:: Targets and results of release 1.1
+
+   ====================================== ============================== ==============================
+   Target                                 Specification                  r10
+   ====================================== ============================== ==============================
+   Core clock at SS, 0.63 V, 100 C        0.8889 ns, no setup violation  +6.0 ps worst setup slack
+   Hold at SS, TT and FF, both modes      no violation                   +14.2 ps worst (FF)
+   Size                                   about 50,000 cells             50,474 logic cells
+   SLVT share                             at most 35% of cells           0.7%
+   Global-route usage over the            at most 90% per layer          41.5% on M2, the highest
+   reduction columns
+   Static IR drop                         at most 3% per rail            1.92% VDD, 1.62% VSS
+   Symbol to DAC code                     at most 5 cycles               4 cycles
+   ADC sample to cancelled sample         at most 4 cycles               4 cycles
+   Clock skew outside the reference       at most 44.4 ps                37.1 ps at SS, 31.8 ps at FF
+   history
+   Sign-off verdict                       SIGNOFF PASS                   SIGNOFF PASS
+   Views against the block                within 8 ps                    within 3.62 ps
+   (``make check-views``)
+   ====================================== ============================== ==============================
+
+The netlist's bit-exactness to the model rests on sign-off's gatesim, equiv
+and rtl, which all pass in r10.
+
+1.4 Release run
+---------------
+
+Run r10 built the views of 1.1. ``make signoff`` ran from a clean checkout
+of commit f792347 with build/ empty, at 12 threads, through detailed
+routing. It was stopped in the ECO route when the routed trim was ready,
+and continued at commit 650f328 in the same build, where the content stamps
+kept synthesis to detailed route and ran every later stage again. Its
+sign-off failed only the rebuilt check, because handoff/ still held the
+views of 1.0. ``make handoff`` and ``signoff run --record`` on that build
+gave the committed views and runs/signoff.csv, in commit 445f0a8, and
+``make signoff`` at that commit, on the same build, reran sign-off and the
+own checks alone (section 1.6). The commits after 445f0a8 change only
+documents. The release run from a clean checkout of 445f0a8 with build/
+empty, r11, had not finished when these notes were written, so release
+1.1 is not tagged yet.
+
+The views of r10 have the checksums below. The GDS and the SPEF carry the
+time at which they were written, so their checksums differ from one build
+to the next.
+
+.. table:: Checksums of the r10 views (sha256)
+
+   ====================== ==================================================================
+   File                   sha256
+   ====================== ==================================================================
+   ``echo_dpd.gds``       ca4fbea66812dd96f471838b8664e2a9eea685bbab330ceaf4d13596d8e11e1c
+   ``echo_dpd.v``         2da7b58ea10cd6b7c187f7c7bfa21a90fde91e5e0f01a4cc9033fbf84041a175
+   ``echo_dpd.spef``      14aae37a5f3b23b87a8a2c84e05b81c4daa5d3e8b8e19570443da465de5f4d51
+   ``echo_dpd.lef``       19b0e864b2fb29831883514d2304fa7d45c57839311b400c0f0537efc4443a31
+   ``echo_dpd_ss.lib``    8275608603cc4a3d8fdd9cea81f4beb8364372fbd8b6fc362da296a7179648ce
+   ``echo_dpd_ff.lib``    a79b7b666c596cdf9922f3e90cc3d16bc08318e2327a78acdc54b0a19fc8a166
+   ``echo_dpd_func.sdc``  21ad8ec6816879bc2139b992b69a354a09efdeac3d9b7b6a89488ae666be92f8
+   ``echo_dpd_shift.sdc`` 3a1c9536d672881ac56875537f990052b1865dfe5a11dfc8977e57a26075f046
+   ====================== ==================================================================
+
+1.5 Open items
+--------------
+
+signoff/pending holds no item. The setup margin at SS is 6.0 ps, against
+13.4 ps in 1.0. The register files (fakeregfile) have typical-only timing
+views and no layout, so the paths and the power that involve them are
+estimates, and the GDS holds their abstracts only (doc/integration.rst,
+section 10).
+
+1.6 Verdict at the release commit
+---------------------------------
+
+``make signoff`` at commit 445f0a8, on the build of r10, took 986 s and
+ended as follows:
+
+.. code-block:: text
+
+   signoff run:  SIGNOFF PASS echo_dpd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   own checks:   OWN CHECKS PASS
+
+``make check-views`` on the same views passed, every port group within
+3.62 ps of the block.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 hands echo_dpd to chip integration: the echo canceller and
 transmit-DAC predistorter of one port, hardened flat on ASAP7 at 1.125 GHz.
 Its views are built by ``make views`` from the final database of run r07,
-and the release run repeats that build from a clean checkout (section 4).
+and the release run repeats that build from a clean checkout (section 2.4).
 doc/integration.rst describes how the views are used.
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 The release consists of the views below, from build/echo_dpd/views. The
 small views are committed in handoff/ by ``make handoff``, and sign-off
@@ -33,8 +147,8 @@ holds them equal to a fresh build.
    ``echo_dpd_ff.lib``        yes            timing model at FF, functional mode
    ========================== ============== ==========================================
 
-3 Results
-=========
+2.3 Results
+-----------
 
 The table below holds the specification's targets against the figures of
 run r07 (runs/r07_closure.rst), on extracted parasitics.
@@ -64,8 +178,8 @@ The netlist's bit-exactness to the model rests on sign-off's gatesim (every
 bench run with the model's vectors, on the synthesized and final netlists,
 from random and all-ones starts), equiv and rtl, which all pass in r07.
 
-4 Release run
-=============
+2.4 Release run
+---------------
 
 ``make signoff`` ran once from a clean checkout of commit be1e5ce with
 build/ empty, at 12 threads, as run r08 (runs/r08_release.rst). It took
@@ -97,8 +211,8 @@ their checksums differ from one build to the next.
    ``echo_dpd_shift.sdc`` 279982d6a337a4202e4f50e90c6eccfb68b7bb5c8aa2286d3a960ed765b74ce1
    ====================== ==================================================================
 
-5 Open items
-============
+2.5 Open items
+--------------
 
 The block is not signed off as a whole. Sign-off passes, and two of the
 project's own checks miss, each listed in signoff/pending:

@@ -219,21 +219,27 @@ tests/faults/.
    route_usage    one M4 track in three kept                          error: M4 tracks disagree with the router's
                                                                       grid (182,138 against 547,162), exit 2
    route_usage    limit lowered to 10%                                misses on M2, M3, M4 and M6, exit 1
-   clock_tree     clock root buffers made delay cells (r06 database)  skew 54.7 ps at SS; insertion 347.4 ps, now
-                                                                      under 400 ps at the rising edge
+   clock_tree     clock root buffers made delay cells (r10 database)  skew 41.4 ps at SS; insertion 348.3 ps, under
+                                                                      400 ps, so the check passes
+   clock_tree     head buffer of the phase2 column made a delay cell  skew 128.7 ps at SS and 75.7 ps at FF, history
+                  (r10 database)                                      skew 126.1 ps and insertion 400.2 ps at SS,
+                                                                      exit 1
    four_state     reset removed from the DAC valid register           afe_dac_valid unknown after reset
    scan_shift     one flop cut out of chain 1                         pattern arrives after 488 of 489 cycles
    ============== =================================================== ==============================================
 
-The clock_tree row above came from the falling-edge reading before r07
-(426.1 ps then). With the rising-edge reading the fault shows only as skew,
-and the r06 database misses the skew limit without it (50.8 ps), so the
-check has not yet been seen to turn a passing database into a failing one.
+A delay cell at the root of clk_core delays every register alike, so on
+r10 it raises the insertion delay at SS by about 40 ps and the skew by
+4.3 ps, and the check still passes. The column fault delays one column and
+the history branch on its head, and turns r10, which passes the check (skew
+37.1 ps at SS and 31.8 ps at FF, insertion at most 308.7 ps), into a miss of
+the skew, history skew and insertion limits.
 
 ``make check-views`` holds the hand-off views to the block (doc/integration.rst,
 section 2). It times a top made of the abstract, the Liberty model and the
 hand-off SDC, and compares each port group's worst setup and hold slack at SS
 and FF with the block's own figure on extracted parasitics, within 8 ps. On
-r07 it misses the hold of the equalizer inputs at SS by 8.09 ps. A model
+r10 it passes, every group within 3.62 ps of the block at SS and 1.59 ps at
+FF, the largest on the hold of the register port outputs. A fast model
 written with both corners loaded (tests/faults/check_views_both_corners.tcl)
-fails it with 11 misses (r06).
+fails it with 11 misses at FF (r10).

@@ -136,8 +136,22 @@ the committed views were still r07's:
    SIGNOFF FAIL echo_dpd (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults
 
 ``make handoff`` then copied this run's views into handoff/. The LEF is
-unchanged. ``signoff run signoff/echo_dpd.toml --record`` on the same build
-wrote runs/signoff.csv (section 7).
+unchanged. With the two rows of signoff/pending removed (section 6),
+``signoff run signoff/echo_dpd.toml --record`` on the same build wrote
+runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS echo_dpd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The views and the record went into commit 445f0a8. ``make signoff`` at that
+commit, on the same build, found every stage up to date and reran sign-off
+and the own checks (986 s):
+
+.. code-block:: text
+
+   signoff run:  SIGNOFF PASS echo_dpd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   own checks:   OWN CHECKS PASS
 
 .. table:: Sign-off figures, r07 and r10
 

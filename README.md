@@ -9,56 +9,54 @@ symbol's code and its real DAC level, and a 26-tap canceller shared by the
 five phases subtracts the echo. Taps and levels adapt by sign-error LMS. The
 block is hardened flat on ASAP7 with seven two-port register files.
 
-![echo_dpd floorplan of r07, 280.8 x 70.2 um](runs/r07_floorplan.png)
+![echo_dpd floorplan of r10, 280.8 x 70.2 um](runs/r10_floorplan.png)
 
-The picture shows the final layout of run r07 with the cells coloured by
+The picture shows the final layout of run r10 with the cells coloured by
 unit, the register files outlined, the pins on their edges and the clock
 trunk. Thin lines mark the planned regions and phase columns.
 
 ## Targets and results
 
 The table below holds the specification's targets against the measured
-figures of run r07 (flow of commit cf91e8d, sign-off at commit be1e5ce), on
-extracted parasitics unless it says otherwise. runs/r07_closure.rst records
-the run.
+figures of run r10 (flow of commit 650f328), on extracted parasitics unless
+it says otherwise. runs/r10_clock_tree.rst records the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.8889 ns, no setup violation | +13.4 ps worst setup slack | r07 |
-| Hold at SS, TT and FF, both modes | no violation | +14.1 ps worst (FF) | r07 |
-| Size | about 50,000 cells | 50,474 logic cells at TAPS 26 | r07 |
-| Starting utilization | 45% | 45.3% (final 52.0%) | r07 |
-| Symbol to DAC code | at most 5 cycles | 4 cycles | r07, bench workload |
-| ADC sample to cancelled sample | at most 4 cycles | 4 cycles | r07, bench workload |
-| Throughput | 5 samples a cycle | 5.0 | r07, bench workload |
-| SLVT share | at most 35% of cells | 0.5% | r07 |
-| Global-route usage over the reduction columns (specification 7.1) | at most 90% per layer | 41.5% on M2, highest layer; no overflow | r07 |
-| Static IR drop | at most 3% per rail | 1.92% on VDD, 1.63% on VSS | r07 |
-| Power on the workload | -- | 93.2 mW at TT | r07 |
-| Clock skew of clk_core outside the reference history | at most 44.4 ps | 69.0 ps at SS, 63.9 ps at FF | r07, open |
-| Bit-exact netlist | equal to the model | gatesim, equiv and rtl pass | r07 |
+| Core clock at SS, 0.63 V, 100 C | 0.8889 ns, no setup violation | +6.0 ps worst setup slack | r10 |
+| Hold at SS, TT and FF, both modes | no violation | +14.2 ps worst (FF) | r10 |
+| Size | about 50,000 cells | 50,474 logic cells at TAPS 26 | r10 |
+| Starting utilization | 45% | 45.3% (final 51.9%) | r10 |
+| Symbol to DAC code | at most 5 cycles | 4 cycles | r10, bench workload |
+| ADC sample to cancelled sample | at most 4 cycles | 4 cycles | r10, bench workload |
+| Throughput | 5 samples a cycle | 5.0 | r10, bench workload |
+| SLVT share | at most 35% of cells | 0.7% | r10 |
+| Global-route usage over the reduction columns (specification 7.1) | at most 90% per layer | 41.5% on M2, highest layer; no overflow | r10 |
+| Static IR drop | at most 3% per rail | 1.92% on VDD, 1.62% on VSS | r10 |
+| Power on the workload | -- | 93.3 mW at TT | r10 |
+| Clock skew of clk_core outside the reference history | at most 44.4 ps | 37.1 ps at SS, 31.8 ps at FF | r10 |
+| Hand-off views against the block (`make check-views`) | within 8 ps | within 3.62 ps | r10 |
+| Bit-exact netlist | equal to the model | gatesim, equiv and rtl pass | r10 |
 
-runs/r07_congestion.png is the global-route usage map of r07.
+runs/r10_congestion.png is the global-route usage map of r10.
 
 ## Status
 
-`signoff run signoff/echo_dpd.toml --record` on run r07 ends in
-`SIGNOFF PASS`: 29 checks pass, slack, electrical, DRC, LVS, routing and IR
-among them. The block is not signed off as a whole, because two of the
-project's own checks miss, each listed in signoff/pending:
-
-- clock_tree: the skew of clk_core among the registers outside the
-  reference history is 69.0 ps at SS against 44.4 ps. The cause and a
-  tested change for the next run are in runs/r07_closure.rst, section 7.
-- check_views: the SS timing model reads the hold of the equalizer inputs
-  8.09 ps above the block's own figure, against a tolerance of 8.0 ps.
-
+`make signoff` at commit 445f0a8, on the build of run r10, ends in
+`SIGNOFF PASS` (29 checks, slack, electrical, DRC, LVS, routing, IR,
+rebuilt and record among them) with every one of the project's own checks
+passing, and `make check-views` passes on the views of r10. signoff/pending
+holds no item, so the block is signed off at the specification's targets.
 The reference history registers are clocked about 42 ps ahead of the rest
-at SS by design (specification section 7.4). Release 1.0 (tag v1.0) hands
-off the views of r07. Its release run r08, a `make signoff` from a clean
-checkout of commit be1e5ce, repeated r07 exactly and ended in `SIGNOFF PASS`
-with the own checks open on clock_tree (runs/r08_release.rst,
-doc/release_notes.rst).
+at SS by design (specification section 7.4).
+
+Run r10 ran from a clean checkout through detailed routing and then, with
+the routed clock trim added, continued in the same build from the routed
+repair on (runs/r10_clock_tree.rst). Release 1.1 hands off the views of
+r10 (doc/release_notes.rst). Its release run from a clean checkout of
+commit 445f0a8, r11, had not finished when these notes were written.
+Release 1.0 (tag v1.0) handed off the views of r07, with the clock skew and
+the SS model's hold at the equalizer inputs open.
 RTL freeze is declared at commit 6fcdb88, the last change to rtl/.
 
 ## Using it
@@ -108,7 +106,7 @@ apply.
 - doc/specification.rst: function, formats, timing and memories
 - doc/interface.rst: ports, registers, handshake, conflicts and resets
 - doc/integration.rst: views, outline, supplies, clocks, budgets, neighbours, start-up
-- doc/release_notes.rst: what release 1.0 holds and what is open
+- doc/release_notes.rst: what releases 1.1 and 1.0 hold and what was open
 - doc/verification.rst: model, bench, vectors and cases
 - doc/design_review.rst: review findings and what covers them
 - runs/runs.rst: table of runs and their records
