@@ -111,7 +111,8 @@ ended as follows:
    own checks:   OWN CHECKS PASS
 
 ``make check-views`` on the same views passed, every port group within
-3.62 ps of the block.
+3.62 ps of the block, and ``signoff run signoff/echo_dpd.toml --release``
+on the same build ended in ``SIGNOFF PASS`` (29 checks).
 
 2 Release 1.0
 =============
