@@ -67,9 +67,9 @@ views of 1.0. ``make handoff`` and ``signoff run --record`` on that build
 gave the committed views and runs/signoff.csv, in commit 445f0a8, and
 ``make signoff`` at that commit, on the same build, reran sign-off and the
 own checks alone (section 1.6). The commits after 445f0a8 change only
-documents. The release run from a clean checkout of 445f0a8 with build/
-empty, r11, had not finished when these notes were written, so release
-1.1 is not tagged yet.
+documents. The release run r11, ``make signoff`` from a clean checkout of
+445f0a8 with build/ empty at 12 threads, took 1 h 51 min and repeated
+r10 (runs/r11_release.rst). The annotated tag v1.1 marks release 1.1.
 
 The views of r10 have the checksums below. The GDS and the SPEF carry the
 time at which they were written, so their checksums differ from one build

@@ -27,14 +27,15 @@ macros aside.
    r09   6f6c212    26      global route,      +15.7    0        +13.5    0        --    8,049
                             stopped
    r10   650f328    26      sign-off, PASS     +6.0     0        +14.2    0        0/0   8,081
+   r11   445f0a8    26      release run, PASS  +6.0     0        +14.2    0        0/0   8,081
    ===== ========== ======= ================== ======== ======== ======== ======== ===== ===========
 
 Placement figures are taken with estimated wire parasitics and ideal clocks.
-The figures of r06 to r08 and r10 are the sign-off runs', on extracted
+The figures of r06 to r08, r10 and r11 are the sign-off runs', on extracted
 parasitics, and those of r09 its global route's. r09 is recorded in
 runs/r10_clock_tree.rst.
 The hold figure of r06 is the shift mode's at FF (functional hold was met),
-and those of r07, r08 and r10 the worst of both modes. Their DRC column gives the router's
+and those of r07, r08, r10 and r11 the worst of both modes. Their DRC column gives the router's
 violations and the DRC deck's markers outside the rules that stock blocks
 break too.
 

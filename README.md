@@ -52,9 +52,10 @@ at SS by design (specification section 7.4).
 
 Run r10 ran from a clean checkout through detailed routing and then, with
 the routed clock trim added, continued in the same build from the routed
-repair on (runs/r10_clock_tree.rst). Release 1.1 hands off the views of
-r10 (doc/release_notes.rst). Its release run from a clean checkout of
-commit 445f0a8, r11, had not finished when these notes were written.
+repair on (runs/r10_clock_tree.rst). Release 1.1 (tag v1.1) hands off the
+views of r10 (doc/release_notes.rst). Its release run r11, a `make signoff`
+from a clean checkout of commit 445f0a8, repeated r10 and ended in
+`SIGNOFF PASS` with every own check passing (runs/r11_release.rst).
 Release 1.0 (tag v1.0) handed off the views of r07, with the clock skew and
 the SS model's hold at the equalizer inputs open.
 RTL freeze is declared at commit 6fcdb88, the last change to rtl/.
