@@ -474,9 +474,11 @@ column gets a delay buffer between its head and its column buffer for
 about every 22 ps, the last one sized down pass by pass until the column
 is within 3 ps. The bands reach the gates one stage early, and the root
 buffer of each gated tree is then sized down a step at a time until its
-registers are within 2 ps of the mean of the column trees. A gate still
-more than 6 ps early at the smallest root gets a buffer ahead of its clock
-pin. Gates of SRAM clock pins are left out of the balance.
+registers are within 2 ps of the mean of the column trees. A gate whose
+next step would return its root to a size that it has already held takes
+the size that came nearest the mean and keeps it, so the sizing ends
+without a pass limit deciding. A gate still more than 6 ps early at the
+smallest root gets a buffer ahead of its clock pin. Gates of SRAM clock pins are left out of the balance.
 
 The routed tree is trimmed on its extracted parasitics, in the routed
 repair ahead of timing repair, by the measure that the project's skew
@@ -503,6 +505,91 @@ stitched by placement. Chains 0 to 6 take the clk_core flops in equal parts,
 within 10%, each in a strip from west to east. Chain 7 takes the clk_reg
 flops. No chain ends on the first stage of a synchronizer. scan_en opens
 every clock gate, and test_mode bypasses the reset synchronizers.
+
+7.6 Spare cells
+---------------
+
+Late function changes are made in metal alone, so the layout carries spare
+gates and flops in groups, each group within reach of the registers that a
+change is likeliest to touch. Every group holds the same gates, and every
+group has at least one spare flop.
+
+.. table:: Spare group
+
+   ============ ====================== ===== =================================
+   Kind         Cell                   Count Use
+   ============ ====================== ===== =================================
+   inv          INVx1                  2     inversion, polarity fix
+   buf          BUFx2                  1     repeater, delay
+   nand2        NAND2x1                1     gating, decode
+   nor2         NOR2x1                 1     gating, decode
+   and2         AND2x2                 1     enable, qualifier
+   or2          OR2x2                  1     enable, merge
+   xor2         XOR2x1                 1     sign, parity, compare
+   xnor2        XNOR2x1                1     sign, compare
+   aoi22        AOI22x1                1     two-input select (with an inv)
+   flop         SDFHx1                 1     register, stage, pipeline fix
+   tie          TIELOx1                1     ties the group's inputs
+   ============ ====================== ===== =================================
+
+The control region's groups carry a second flop on clk_reg, since the
+register port runs on that clock. The plan holds 50 groups: 500 gates,
+55 flops (5 of them on clk_reg) and 50 tie cells, 555 spares in all, or 1.1%
+of the 50,474 logic cells. This is a little over the usual 1%, because each
+group must hold every kind and a change inside the canceller should find a
+group within about one quarter of a column width.
+
+.. table:: Spare groups
+
+   ============ ====== ===================================================
+   Region       Groups Sites (centre, um)
+   ============ ====== ===================================================
+   table        7      west channel at x 5.3 (y 12, 35, 58), east channel
+                       at x 34.8 (y 12, 35, 58), south of the macros at
+                       (18.0, 7.0)
+   delay        2      south half at x 56.4 (y 7, 24)
+   canceller    36     each phase column at its quarter widths in three
+                       rows (y 12.4 on the south side, 35.1 on the spine,
+                       57.8 on the north side), one at the north edge of
+                       each column (y 66.5) by the cancelled outputs, and
+                       one at (63.5, 66.5) for the error-sign inputs
+   control      5      x 276.8 (y 8, 23, 38, 53, 64)
+   ============ ====== ===================================================
+
+The error-sign inputs enter on the north edge above the ring, whose macro
+and halo fill the north half of the delay region. Their group therefore
+stands at the west end of the first phase column, about 13 um (x plus y) from
+the farthest error-sign pin and about 15 um from eq_error_valid.
+
+Spare gates are created after global placement with every input on their
+group's tie cell and no load, and are kept from any later repair
+(dont_touch). Spare flops are created at the same point as scan flops with
+D tied low, before the chains are stitched, so they are stitched like any
+other flop: clk_core spares into chains 0 to 6, clk_reg spares into chain 7.
+They are created before the clock tree, so the tree hangs them on the
+ungated buffer of their column, never on a history branch or under a clock
+gate.
+
+For each kind, every register of a region has a spare of that kind within
+the following distance (x plus y). The clk_reg flop kind counts over the
+clk_reg registers alone.
+
+.. table:: Spare distance bounds
+
+   ============ ============
+   Region       Bound (um)
+   ============ ============
+   table        26
+   delay        26
+   canceller    26
+   control      12
+   ============ ============
+
+Each spare stands within 10 um (x plus y) of its group's planned centre.
+
+A metal-only change also needs free tracks where the spares stand. In a
+window of 10.8 um square centred on each group, the global-route usage of
+every signal layer, counted as in section 7.1, must stay at or below 90%.
 
 8 Known limitations
 ===================

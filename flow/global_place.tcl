@@ -39,6 +39,12 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]
+
+# ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
@@ -254,6 +260,7 @@ set report [open $report_dir/3_2_global_place.rpt w]
 puts $report "chains       $stitched"
 puts $report "core_flops   [llength $core_flops]"
 puts $report "reg_flops    [llength $register_flops]"
+puts $report "spare_cells  $spare_count"
 puts $report "wns_ps       [worst_slack_ps]"
 puts $report "tns_ps       [tns_ps]"
 close $report

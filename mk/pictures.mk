@@ -30,7 +30,7 @@ floorplan-picture: $(BUILD_DIR)/6_final_floorplan.png  ## cells by unit, macros,
 # The route-usage check writes the map, so the picture shows its figure. A
 # miss of the check still leaves a whole map; only a check that could not
 # run, which prints no verdict, stops the picture.
-$(USAGE_MAP): $(BUILD_DIR)/5_1_global_route.odb $(BUILD_DIR)/2_1_floorplan.odb scripts/check_route_usage.tcl scripts/check_common.tcl
+$(USAGE_MAP): $(BUILD_DIR)/5_1_global_route.odb $(BUILD_DIR)/2_1_floorplan.odb scripts/check_route_usage.tcl scripts/route_usage_common.tcl scripts/check_common.tcl
 	@mkdir -p $(ROUTE_LOGS)
 	@rm -f $@
 	@GRT_ODB=$(BUILD_DIR)/5_1_global_route.odb FLOORPLAN_REPORT=$(FLOORPLAN_REPORT) ROUTE_USAGE_MAP=$@ \

@@ -10,7 +10,9 @@ PLACE_SDC     := constraints/func.sdc
 PLACE_TCL     := flow/place_common.tcl flow/common.tcl
 PLACE_TOOL    := $(shell openroad -version)
 
-# One OpenROAD session a stage: name, previous database, script
+# One OpenROAD session a stage: name, previous database, script. A stage's
+# NAME_extra lists further scripts that it runs.
+3_2_global_place_extra := flow/spares.tcl flow/spare_plan.tcl
 PLACE_STAGES := \
     2_1_floorplan:$(PLACE_NETLIST):floorplan \
     2_2_macro_place:$(BUILD_DIR)/2_1_floorplan.odb:macro_place \
@@ -23,7 +25,7 @@ PLACE_STAGES := \
     3_4_detail_place:$(BUILD_DIR)/3_3_resize.odb:detail_place
 
 define place_stage
-$(eval $(call content_stamp,$(1),$(2) flow/$(3).tcl $(PLACE_TCL) $(PLACE_SDC),$(PLACE_TOOL)))
+$(eval $(call content_stamp,$(1),$(2) flow/$(3).tcl $(PLACE_TCL) $(PLACE_SDC) $($(1)_extra),$(PLACE_TOOL)))
 
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha256
 	@mkdir -p $(PLACE_LOGS)

@@ -19,6 +19,7 @@ set checks [list \
     utilization [list {*}$openroad scripts/check_utilization.tcl] \
     route_usage [list {*}$openroad scripts/check_route_usage.tcl] \
     clock_tree  [list {*}$openroad scripts/check_clock_tree.tcl] \
+    spares      [list {*}$openroad scripts/check_spares.tcl] \
     four_state  [list tclsh scripts/sim_four_state.tcl] \
     scan_shift  [list tclsh scripts/sim_scan_shift.tcl]]
 
