@@ -450,7 +450,10 @@ dict for {name delays} $column_delays {
 # still early at the smallest root gets a buffer ahead of its clock pin
 # (16 to 28 ps) and starts again from the largest root. Gates of SRAM
 # clock pins keep their size, since sign-off times each SRAM path with its
-# own clock arrival.
+# own clock arrival. A gate whose next step would return it to a size it
+# has held takes the size that came nearest the mean and keeps it, because
+# the other gates move the mean by a picosecond or two and such a gate would
+# otherwise step back and forth (four gates did until the pass limit, r10).
 set ungated [concat {*}[lmap net $column_nets { tree_sinks $net }]]
 set root_cells {
     BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
@@ -464,41 +467,75 @@ foreach gate_net $gate_nets {
         }
     }
 }
+set sizes_held [dict create]
+set best_size   [dict create]
+set settled     [dict create]
 for {set pass 1} {$pass <= 20} {incr pass} {
     set sink_mean [mean_arrival_ps $ungated]
     set changes 0
     set delayed 0
+    set held 0
     foreach gate $tuned_gates {
+        set name [$gate getName]
+        if {[dict exists $settled $name]} {
+            continue
+        }
         set root [gated_root $gate]
         set size [lsearch $root_cells [[$root getMaster] getName]]
         if {$size < 0} {
             continue
         }
         set error [gate_error_ps $gate]
+        dict lappend sizes_held $name $size
+        if {![dict exists $best_size $name] || abs($error) < [lindex [dict get $best_size $name] 1]} {
+            dict set best_size $name [list $size [expr {abs($error)}]]
+        }
+
+        set next $size
         if {$size == [llength $root_cells] - 1 && $error < -6.0} {
             set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
             if {[string match *_delay [[$driver getInst] getName]]} {
                 continue
             }
-            insert_clock_buffer [$gate getName]_delay [lindex $root_cells 0] [$gate findITerm CLK]
+            insert_clock_buffer ${name}_delay [lindex $root_cells 0] [$gate findITerm CLK]
             $root swapMaster [[ord::get_db] findMaster [lindex $root_cells 0]]
+            dict unset sizes_held $name
+            dict unset best_size $name
             incr delayed
+            continue
         } elseif {$error < -2.0 && $size < [llength $root_cells] - 1} {
-            $root swapMaster [[ord::get_db] findMaster [lindex $root_cells [expr {$size + 1}]]]
-            incr changes
+            set next [expr {$size + 1}]
         } elseif {$error > 2.0 && $size > 0} {
-            $root swapMaster [[ord::get_db] findMaster [lindex $root_cells [expr {$size - 1}]]]
-            incr changes
+            set next [expr {$size - 1}]
         }
+        if {$next == $size} {
+            continue
+        }
+
+        # Settle at the best size seen rather than step back
+        if {$next in [dict get $sizes_held $name]} {
+            set next [lindex [dict get $best_size $name] 0]
+            dict set settled $name $next
+            incr held
+            if {$next == $size} {
+                continue
+            }
+        }
+        $root swapMaster [[ord::get_db] findMaster [lindex $root_cells $next]]
+        incr changes
     }
     if {$delayed > 0} {
         detailed_placement
     }
     estimate_parasitics -placement
-    puts "Root sizing pass $pass: $changes steps, $delayed delay buffers"
+    puts "Root sizing pass $pass: $changes steps, $delayed delay buffers, $held gates settled"
     if {$changes + $delayed == 0} {
         break
     }
+}
+set root_passes [expr {min($pass, 20)}]
+if {$changes + $delayed > 0} {
+    puts "Root sizing stopped at the pass limit with $changes steps left"
 }
 set sink_mean [mean_arrival_ps $ungated]
 foreach gate $tuned_gates {
@@ -587,6 +624,8 @@ foreach inst [$block getInsts] {
     }
 }
 dict set figures clock_buffers $clock_buffers
+dict set figures root_sizing_passes $root_passes
+dict set figures root_gates_settled [dict size $settled]
 set report_file [write_stage_report 4_1_cts $figures]
 append_timing_reports $report_file
 
