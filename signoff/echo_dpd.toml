@@ -122,3 +122,75 @@ built     = "build/echo_dpd/views/echo_dpd_func.sdc"
 [[rebuilt]]
 committed = "handoff/echo_dpd_shift.sdc"
 built     = "build/echo_dpd/views/echo_dpd_shift.sdc"
+
+# ------------------------------------------------------------------
+# Faults of the project's own checks
+# ------------------------------------------------------------------
+
+# Each build damages the built file in place, by relative path, where the
+# check reads it. The slow-root clock input is left out because the check
+# passes it (doc/verification.rst, section 6).
+
+[[fault]]
+name    = "cell_count_short"
+build   = "tclsh tests/faults/cell_count_short.tcl build/echo_dpd/synth/echo_dpd.synth.v build/echo_dpd/synth/short.v && mv build/echo_dpd/synth/short.v build/echo_dpd/synth/echo_dpd.synth.v"
+command = "tclsh scripts/check_cell_count.tcl"
+says    = "from the planned 50000"
+needs   = ["build/echo_dpd/synth/echo_dpd.synth.v", "build/echo_dpd/6_final.odb"]
+
+[[fault]]
+name    = "slvt_share_swap"
+build   = "env IN_ODB=build/echo_dpd/6_final.odb OUT_ODB=build/echo_dpd/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/faults/slvt_share_swap.tcl"
+command = "openroad -no_init -no_splash -threads 2 -exit scripts/check_slvt_share.tcl"
+says    = "SLVT on"
+needs   = ["build/echo_dpd/6_final.odb"]
+
+[[fault]]
+name    = "utilization_crowded"
+build   = "tclsh tests/faults/utilization_crowded.tcl build/echo_dpd/reports/2_1_floorplan.rpt build/echo_dpd/reports/2_1_floorplan.rpt"
+command = "openroad -no_init -no_splash -threads 2 -exit scripts/check_utilization.tcl"
+says    = "starting utilization 55.0%"
+needs   = ["build/echo_dpd/6_final.odb"]
+
+# The check refuses a database whose tracks disagree with the router's
+# grid, so this input ends on its error line, not on a usage miss.
+[[fault]]
+name    = "route_usage_sparse_tracks"
+build   = "env IN_ODB=build/echo_dpd/5_1_global_route.odb OUT_ODB=build/echo_dpd/5_1_global_route.odb openroad -no_init -no_splash -threads 2 -exit tests/faults/route_usage_sparse_tracks.tcl"
+command = "openroad -no_init -no_splash -threads 2 -exit scripts/check_route_usage.tcl"
+says    = "tracks over the columns here but"
+needs   = ["build/echo_dpd/5_1_global_route.odb"]
+
+[[fault]]
+name    = "clock_tree_slow_column"
+build   = "env IN_ODB=build/echo_dpd/6_final.odb OUT_ODB=build/echo_dpd/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/faults/clock_tree_slow_column.tcl"
+command = "openroad -no_init -no_splash -threads 2 -exit scripts/check_clock_tree.tcl"
+says    = "clk_core skew"
+needs   = ["build/echo_dpd/6_final.odb"]
+
+[[fault]]
+name    = "spares_region_removed"
+build   = "env IN_ODB=build/echo_dpd/6_final.odb OUT_ODB=build/echo_dpd/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/faults/spares_region_removed.tcl"
+command = "openroad -no_init -no_splash -threads 2 -exit scripts/check_spares.tcl"
+says    = "none of its"
+needs   = ["build/echo_dpd/6_final.odb", "build/echo_dpd/5_1_global_route.odb"]
+
+[[fault]]
+patch   = "tests/faults/four_state_unreset_valid.patch"
+command = "tclsh scripts/sim_four_state.tcl"
+says    = "rtl: afe_dac_valid unknown"
+needs   = ["build/echo_dpd/6_final.v"]
+
+[[fault]]
+name    = "scan_shift_bypass"
+build   = "tclsh tests/faults/scan_shift_bypass.tcl build/echo_dpd/6_final.v build/echo_dpd/6_final.v"
+command = "tclsh scripts/sim_scan_shift.tcl"
+says    = "chain 1: pattern arrives after"
+needs   = ["build/echo_dpd/6_final.v"]
+
+[[fault]]
+name    = "check_views_both_corners"
+build   = "env THREADS=4 BUILD_DIR=build/echo_dpd OUT_LIB=build/echo_dpd/views/echo_dpd_ff.lib openroad -no_init -no_splash -exit tests/faults/check_views_both_corners.tcl"
+command = "env THREADS=4 tclsh scripts/check_views.tcl"
+says    = "ps against block"
+needs   = ["build/echo_dpd/6_final.odb", "build/echo_dpd/views/echo_dpd.spef"]
