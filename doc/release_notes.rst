@@ -2,20 +2,23 @@
 echo_dpd release notes
 ======================
 
-1 Release 1.1
-=============
+1 Release 1.1, commit 048dc7c
+=============================
 
 1.1 Release
 -----------
 
-Release 1.1 hands echo_dpd to chip integration with every target of the
-specification met: the echo canceller and transmit-DAC predistorter of one
-port, hardened flat on ASAP7 at 1.125 GHz. Its views are built by
-``make views`` from the final database of run r10 (runs/r10_clock_tree.rst).
-Against 1.0 it has a new clock tree, balanced by sizing and trimmed after
-routing, whose skew now meets the project's limit, and timing models that
-carry the slew of the block's clock ports, which the integrator's check
-now passes. The RTL, the outline, the pins and the grid are those of 1.0.
+Release 1.1 is commit 048dc7c of this repository. The annotated tag v1.1
+was made on that commit in the development repository and may be absent
+from a clone. The release hands echo_dpd to chip integration with every
+target of the specification met: the echo canceller and transmit-DAC
+predistorter of one port, hardened flat on ASAP7 at 1.125 GHz. Its views
+are built by ``make views`` from the final database of run r10
+(runs/r10_clock_tree.rst). Against 1.0 it has a new clock tree, balanced
+by sizing and trimmed after routing, whose skew now meets the project's
+limit, and timing models that carry the slew of the block's clock ports,
+which the integrator's check now passes. The RTL, the outline, the pins
+and the grid are those of 1.0.
 
 1.2 Contents
 ------------
@@ -69,7 +72,7 @@ gave the committed views and runs/signoff.csv, in commit 445f0a8, and
 own checks alone (section 1.6). The commits after 445f0a8 change only
 documents. The release run r11, ``make signoff`` from a clean checkout of
 445f0a8 with build/ empty at 12 threads, took 1 h 51 min and repeated
-r10 (runs/r11_release.rst). The annotated tag v1.1 marks release 1.1.
+r10 (runs/r11_release.rst).
 
 The views of r10 have the checksums below. The GDS and the SPEF carry the
 time at which they were written, so their checksums differ from one build
@@ -114,16 +117,19 @@ ended as follows:
 3.62 ps of the block, and ``signoff run signoff/echo_dpd.toml --release``
 on the same build ended in ``SIGNOFF PASS`` (29 checks).
 
-2 Release 1.0
-=============
+2 Release 1.0, commit 730c5a6
+=============================
 
 2.1 Release
 -----------
 
-Release 1.0 hands echo_dpd to chip integration: the echo canceller and
-transmit-DAC predistorter of one port, hardened flat on ASAP7 at 1.125 GHz.
-Its views are built by ``make views`` from the final database of run r07,
-and the release run repeats that build from a clean checkout (section 2.4).
+Release 1.0 is commit 730c5a6 of this repository. The annotated tag v1.0
+was made on that commit in the development repository and may be absent
+from a clone. The release hands echo_dpd to chip integration: the echo
+canceller and transmit-DAC predistorter of one port, hardened flat on ASAP7
+at 1.125 GHz. Its views are built by ``make views`` from the final database
+of run r07, and the release run repeats that build from a clean checkout
+(section 2.4).
 doc/integration.rst describes how the views are used.
 
 2.2 Contents
