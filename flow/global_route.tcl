@@ -28,9 +28,11 @@ stage_time "global route" $start
 # ------------------------------------------------------------------
 
 # Nets that repair or legalisation change are routed again incrementally.
-# The estimate is calibrated against extraction, and the setup margin
-# covers what is left between them.
-set setup_margin 20
+# The estimate is calibrated against extraction, yet worst setup read 4.4 ps
+# pessimistic in r07 and 13.1 ps optimistic in r10 against the detailed
+# route's extraction. The margin is the specification's 15 ps for metal-only
+# changes plus the larger of the two errors, rounded up.
+set setup_margin 30
 estimate_parasitics -global_routing
 set before [timing_figures]
 global_route -start_incremental
@@ -41,6 +43,18 @@ repair_timing -hold -hold_margin 5 -max_utilization 70
 set shift_hold_before [repair_shift_hold 15]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+set after_first_round [worst_slack_ps]
+
+# Second round. The shift hold buffers of the first round (about 500) move
+# their neighbours in legalisation, and once routed again setup read 23 ps
+# below what repair had reached (24.2 to 1.1 ps on a scratch build with the
+# spares). A round without them brought the same database to the margin.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair2.rpt
 estimate_parasitics -global_routing
 stage_time "global route repair" $start
 check_placement
@@ -119,7 +133,8 @@ puts "Wrote $usage_file"
 # ------------------------------------------------------------------
 
 set figures [dict create overflow $overflow antenna_violations $antenna_violations \
-    setup_margin_ps $setup_margin shift_hold_before_ss_ff_ps $shift_hold_before]
+    setup_margin_ps $setup_margin shift_hold_before_ss_ff_ps $shift_hold_before \
+    setup_wns_ss_after_first_round_ps $after_first_round]
 dict for {key value} $before {
     if {[string match setup* $key] || [string match hold* $key]} {
         dict set figures before_repair_$key $value

@@ -250,8 +250,10 @@ release_scan_enable
 # repaired by sizing, threshold and pin swaps alone, and only hold repair
 # adds buffers. Nets that repair changes are estimated from placement,
 # and every other net keeps its extracted parasitics, read again over
-# the estimates. Placement estimates ran about 10 ps short here, hence the
-# margin. The trim's resized cells leave the parasitics inconsistent for
+# the estimates. Placement estimates of the repaired nets ran about 10 ps
+# short here, and the ECO route of r10 left setup 6.9 ps below what repair
+# reported (12.9 to 6.0 ps), so the margin is the specification's 15 ps of
+# setup for metal-only changes plus 10 ps. The trim's resized cells leave the parasitics inconsistent for
 # repair (EST-0104) until they are estimated again.
 estimate_parasitics -placement
 foreach corner {SS FF} {
@@ -261,7 +263,7 @@ foreach corner {SS FF} {
 # Slew and capacitance were left unrepaired after routing in r06 (17
 # pins over the limit at SS), so the electrical repair runs first.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70 \
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization 70 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 5 -max_utilization 70
 set shift_hold_before [repair_shift_hold 15]
