@@ -253,8 +253,9 @@ release_scan_enable
 # the estimates. Placement estimates of the repaired nets ran about 10 ps
 # short here, and the ECO route of r10 left setup 6.9 ps below what repair
 # reported (12.9 to 6.0 ps), so the margin is the specification's 15 ps of
-# setup for metal-only changes plus 10 ps. The trim's resized cells leave the parasitics inconsistent for
-# repair (EST-0104) until they are estimated again.
+# setup for metal-only changes plus 10 ps. The trim's resized cells leave
+# the parasitics inconsistent for repair (EST-0104) until they are
+# estimated again.
 estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/5_3_route_repair.spef
