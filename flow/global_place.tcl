@@ -34,7 +34,12 @@ foreach {cell pin} [concat $tie_high_cell $tie_low_cell] {
 # reduction wiring.
 set place_density [expr {[gpl::get_global_placement_uniform_density] + 0.05}]
 puts [format "Target density %.3f" $place_density]
-global_placement -timing_driven -density $place_density
+set place_variant [expr {[info exists ::env(PLACE_VARIANT)] ? $::env(PLACE_VARIANT) : "none"}]
+if {$place_variant eq "none"} {
+    global_placement -timing_driven -density $place_density
+} else {
+    source [file join [file dirname [info script]] place_fences.tcl]
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

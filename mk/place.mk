@@ -12,7 +12,7 @@ PLACE_TOOL    := $(shell openroad -version)
 
 # One OpenROAD session a stage: name, previous database, script. A stage's
 # NAME_extra lists further scripts that it runs.
-3_2_global_place_extra := flow/spares.tcl flow/spare_plan.tcl
+3_2_global_place_extra := flow/spares.tcl flow/spare_plan.tcl flow/place_fences.tcl
 PLACE_STAGES := \
     2_1_floorplan:$(PLACE_NETLIST):floorplan \
     2_2_macro_place:$(BUILD_DIR)/2_1_floorplan.odb:macro_place \
