@@ -47,10 +47,9 @@ test or run that covers it. Test names are runs of the testbench
    R7   minor    A readback granted the cycle after an update  The readback takes the forwarded value, as    readback (readback of an entry being updated, with
                  of the same entry read the store while it was the update pipeline does.                     levels not frozen)
                  being written.
-   R8   serious  The register files' own clock energy         Each macro clock is gated by its port's       sign-off checks power and ir, drop per rail in the
-                 (1.345 pJ an edge) puts about 6 mW in each    enable, and the grid over the macros is sized run record
-                 macro, against a grid sized for 11.5 mW in    for about 8 mW a macro.
-                 all.
+   R8   serious  The register files' own clock energy (1.345   Each macro clock is gated by its port's       sign-off checks power and ir, drop per rail in the
+                 pJ an edge) puts about 6 mW in each macro,    enable, and the grid over the macros is sized run record
+                 against a grid sized for 11.5 mW in all.      for about 8 mW a macro.
    R9   minor    The canceller region held 51% of its area in  Each region is sized from its own cell area.  floorplan check in CI (utilization by region);
                  cells while the table and control regions sat                                               global-route usage over the reduction columns
                  near 15%.
@@ -68,6 +67,25 @@ test or run that covers it. Test names are runs of the testbench
    S5   serious  DAC codes, references and predecessors were   An invalid cycle sends code zero and shifts   gaps (symbol, ADC and error streams dropping and
                  undefined when ``pcs_valid`` dropped.         in zero references; predecessors are the      returning)
                                                                last valid symbols.
+   P1   serious  Spare flops added after placement could stay  Spare flops are created before the chains are check-floorplan (every scan flop on a chain,
+                 off the scan chains, which the scan check     stitched and stitched like any flop: clk_core chains within 10%); spare check (SI on a chain, SE
+                 counts, or unbalance them.                    spares in chains 0 to 6, clk_reg spares in    on scan_en); scan-shift simulation of the final
+                                                               chain 7.                                      netlist; run r13
+   P2   serious  A spare flop on a history branch (clocked     Spare flops hang on the clock ports before    spare check (clock path with no gate and no
+                 about 42 ps early) or under a clock gate      the tree, so the tree builder puts them on    history net); clock_tree check on run r13 with the
+                 widens the skew of the others past 44.4 ps.   the ungated buffer of their column.           spares in place
+   P3   serious  The history's clock lead shortens every path  Both repair margins cover every endpoint. The make path-groups on run r13 (runs/r13_base.rst)
+                 into it (new references, synchronous reset),  slack into the history is reported beside the
+                 which the margin for metal-only changes must  lead. In r11 it was +44.4 ps at a lead of
+                 also cover.                                   41.8 ps, so the 60 ps lead ceiling still
+                                                               leaves it over 15 ps.
+   P4   minor    The placement comparison at global route      The comparison scales R and C by net length   run r12 (runs/r12_placement.rst, section 4)
+                 flatters the placement with the longest nets, and states the rule, or takes close variants
+                 since the estimate reads nets over 50 um 14%  through extraction.
+                 low.
+   P5   serious  The mean route usage over the phase columns   The spare check gives the usage of every      spare check on run r13
+                 does not show crowding where a spare stands,  layer in a 10.8 um window around each group,
+                 and the control region lies in no column.     held to 90%.
    ==== ======== ============================================= ============================================= ==================================================
 
 3 Left open

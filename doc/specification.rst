@@ -359,9 +359,14 @@ spine.
    control        273.942 to 279.720    register bridge and control registers
    ============== ===================== ==========================================
 
-The phase columns are not fenced. In r07 the placer spread the reduction
-logic of each phase over three or four columns, so the history bits of the
-longest paths cross 80 to 150 um (runs/r07_floorplan.png).
+The phase columns are not fenced. The placer spreads the reduction logic
+of each phase over three or four columns, so the history bits of the
+longest paths cross 80 to 150 um (runs/r07_floorplan.png). Fences by phase
+column and by tap group were both tried in r12 and read 119 and 231 ps
+worse setup after detailed placement, because the later reduction stages
+combine what either fence pulls apart (runs/r12_placement.rst). The labels
+of the phase columns in the pictures name the columns of the clock tree and
+of the usage limit, not the place of each phase's logic.
 
 The mean global-route usage over the five phase columns must stay at or below
 90% on every routing layer, to leave room for late ECOs. The usage of a layer

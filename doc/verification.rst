@@ -184,7 +184,8 @@ when it cannot run. A miss listed in signoff/pending is reported as open.
    ============== =============================================== =========================================
    Check          Target                                          Limit
    ============== =============================================== =========================================
-   cell_count     logic cells of the synthesized netlist          50,000, within 10%
+   cell_count     logic cells of the synthesized netlist, and     50,000, within 10%; spares as planned
+                  spare cells of the final database
    slvt_share     SLVT cells among all cells                      at most 35%
    utilization    cells and macros over the core at floorplan     45%, within 3 points
    route_usage    mean global-route usage per layer over the      at most 90% on every layer
@@ -194,6 +195,11 @@ when it cannot run. A miss listed in signoff/pending is reported as open.
                   other registers of clk_core                     insertion 45%
    four_state     no control output unknown after reset (Icarus)  none unknown
    scan_shift     a pattern through every chain in shift mode     arrives after the chain's length
+   spares         spare gates, flops and tie cells by group:      as planned (specification 7.6), each cell
+                  count, master, place, ties, scan and clock;     within 10 um of its group's centre,
+                  distance from each register to the nearest      distance 26 um (control 12 um), usage at
+                  spare of each kind; global-route usage in a     most 90% on every layer
+                  window around each group
    ============== =============================================== =========================================
 
 The clock limits are the project's. Skew adds to the setup uncertainty of
@@ -202,7 +208,11 @@ port registers. Insertion delay is held to 45% of the period because the
 chip-level derates act on all of it.
 
 Route usage is worked out from the database saved after global routing, as
-specification section 7.1 defines it. The check prints the router's own
+specification section 7.1 defines it. The spare check counts the usage of
+its windows by the same code (scripts/route_usage_common.tcl), around the
+mean position of each group's cells. A spare counts only under its planned
+name and master, and a spare flop's clock must reach its port through
+buffers alone, with no clock gate or history branch on the way. The check prints the router's own
 figure beside it as a cross-check, with the reason that they differ.
 
 Each check was seen to fail once on a deliberate bad input, kept under
@@ -226,7 +236,16 @@ tests/faults/.
                                                                       exit 1
    four_state     reset removed from the DAC valid register           afe_dac_valid unknown after reset
    scan_shift     one flop cut out of chain 1                         pattern arrives after 488 of 489 cycles
+   cell_count     final database of release 1.1, built without spares no spare cells against 555 planned, exit 1
+   spares         final database of release 1.1, built without spares all 50 groups missing, exit 1
+   spares         every spare of the control region removed           5 groups and every clk_reg spare flop missing,
+                  (tests/faults/spares_region_removed.tcl)            control registers 24.9 to 27.0 um from the
+                                                                      nearest spare of each kind, exit 1
    ============== =================================================== ==============================================
+
+The spare fault was first seen to fail on a scratch build with the spares
+(global route of the plan's first version), and sign-off plants it on each
+run (below).
 
 A delay cell at the root of clk_core delays every register alike, so on
 r10 it raises the insertion delay at SS by about 40 ps and the skew by
@@ -243,3 +262,13 @@ r10 it passes, every group within 3.62 ps of the block at SS and 1.59 ps at
 FF, the largest on the hold of the register port outputs. A fast model
 written with both corners loaded (tests/faults/check_views_both_corners.tcl)
 fails it with 11 misses at FF (r10).
+
+Sign-off plants these failing inputs itself on each run as faults
+(signoff/echo_dpd.toml, section faults): cell_count, slvt_share,
+utilization, route_usage, the column clock fault, spares, four_state,
+scan_shift and check-views. Each must turn a passing own check into a miss
+that prints the stated text. The root clock fault is not registered, since
+the check passes it. The route-usage fault ends on the check's error line
+(the M4 tracks no longer match the router's grid) and not on a usage miss,
+so it shows that the check refuses a database that it cannot count, and
+the lowered limit shows the miss.
