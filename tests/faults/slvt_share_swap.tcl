@@ -14,6 +14,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L [$master getName]]} {
         continue
     }
+
+    # Spare cells are dont_touch, which odb refuses to swap
+    if {[$inst isDoNotTouch]} {
+        continue
+    }
     incr index
     set slvt [$db findMaster [regsub {_L$} [$master getName] _SL]]
     if {$index % 2 == 0 && $slvt ne "NULL"} {
