@@ -36,6 +36,7 @@ units = [
     ("cancel_output", "cancel output", 0xe377c2),
     ("register", "register port", 0x8c564b),
     ("clock", "clock tree", 0x404040),
+    ("spare", "spare cells", 0x1f3fff),
     ("other", "resets, test", 0xbdbdbd),
 ]
 pin_groups = [
@@ -49,6 +50,8 @@ pin_groups = [
 
 def unit_of(name):
     name = name.replace("\\", "")
+    if name.startswith("spare_"):
+        return "spare"
     match = re.match(r"phase\[(\d+)\]\.", name)
     if match:
         return "phase" + match.group(1)
