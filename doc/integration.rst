@@ -12,13 +12,10 @@ register port, its clock and the scan ports on the east edge. The outline is
 fixed, and the pins of each group lie on the edge that faces its neighbour
 (doc/interface.rst, section 1).
 
-Figures marked r10 come from the final database and sign-off run of r10.
-In that run sign-off passed every check but the one that holds handoff/ to
-a fresh build, since handoff/ still held the views of r07. With the views
-of r10 committed, ``make signoff`` on the same build ends in SIGNOFF PASS
-with every one of the project's own checks passing, among them the clock
-skew of the core registers outside the reference history (section 5) for
-the first time, and ``make check-views`` passes as well (section 2).
+Figures marked r13 come from the final database and sign-off run of r13,
+the base of release 1.2, with 555 spare cells for later metal-only changes
+(doc/specification.rst, section 7.6). With the views of r13 committed, the
+release run r14 repeats that build from a clean checkout (README).
 signoff/pending holds no item. The figures are renewed with every release
 run.
 
@@ -71,11 +68,11 @@ input's driving cell (BUFx4_ASAP7_75t_L, about 1 ps, which a top counts
 again for its own driver). The clock-to-output tables hold
 the late path without derates. A top applies its late derate (1.05) to
 them as to any cell, and in place of its early derate the factor in the
-SDC variable ``model_early_derate`` (r10: 0.906 at SS and 0.913 at FF, in
+SDC variable ``model_early_derate`` (r13: 0.905 at SS and 0.913 at FF, in
 both modes), so that the early arrival at the outputs matches the
 block's. The models cover the functional mode, so the scan ports have no
 arcs, and their setup and hold values are single numbers. Each clock port
-of a model is given the slew that the block's driving cell gives it (r10:
+of a model is given the slew that the block's driving cell gives it (r13:
 14.4 to 16.0 ps for clk_core at SS), without the cell's delay, so that the
 first trunk buffer inside the model switches as it does in the block.
 
@@ -85,19 +82,19 @@ SDC and compares the worst setup and hold slack of each port group with the
 block's own on its database and SPEF, at SS and FF. Its tolerance is 8 ps,
 because a model counts each input's driving cell into its setup and hold
 values, which the top adds again at its own port, and the top derates every
-early delay of a model by one mean factor. On r10 the models' slacks lie
-within 3.62 ps of the block's at SS and 1.59 ps at FF, the largest on the
-hold paths of the register port outputs (104.16 ps in the model against
-100.54 ps in the block at SS), and ``make check-views`` passes. The models
+early delay of a model by one mean factor. On r13 the models' slacks lie
+within 3.95 ps of the block's at SS and 1.82 ps at FF, the largest on the
+hold paths of the register port outputs (105.65 ps in the model against
+101.70 ps in the block at SS), and ``make check-views`` passes. The models
 read the hold slack of every input group higher than the block does, by up
-to 3.1 ps at SS and 1.6 ps at FF on the equalizer inputs (r10), so a top
+to 3.6 ps at SS and 1.8 ps at FF on the equalizer inputs (r13), so a top
 that checks input hold on the models should keep that much margin.
 
 3 Outline and pins
 ==================
 
 The die is 280.800 x 70.200 um. The LEF is the authority for every pin
-position. The signal pins are grouped as follows (r10, unchanged since r06).
+position. The signal pins are grouped as follows (r13, unchanged since r06).
 
 .. table:: Pin groups
 
@@ -132,10 +129,10 @@ x 4.68 um, VSS from x 2.28 um). The top connects to them from above, through
 V9 from its Pad-layer straps or bumps. Every strap should be reached, since
 the block's drop figure assumes a supply on all of them. Below the M9 pins,
 the M8 straps reach the M6 straps through vertical M7 straps, 0.544 um wide
-at a pitch of 10.8 um (r10 grid, doc/specification.rst, section 7.3).
+at a pitch of 10.8 um (doc/specification.rst, section 7.3).
 
 The static drop below was taken by sign-off at the workload's power
-(93.3 mW at TT, r10), with an ideal supply on each rail's 26 pins. In it
+(93.8 mW at TT, r13), with an ideal supply on each rail's 26 pins. In it
 each 64x64 register file draws 7.5 to 7.6 mW and the 128x64 8.7 mW, which
 is its Liberty power (6.0 to 6.1 mW and 6.2 mW) with the 1.5 mW and 2.5 mW
 of the specification's limit added. Their views are typical only, so the
@@ -144,7 +141,7 @@ figures are estimates. The worst drop lies at the table's register files
 the top add, so the specification's limit of 3% per rail is shared between
 them.
 
-.. table:: Static drop (r10, estimate)
+.. table:: Static drop (r13, estimate)
 
    ====== =============== ============= ==========================
    Rail   Drop            Share of 3%   Left for the top's grid
@@ -152,6 +149,41 @@ them.
    VDD    13.4 mV, 1.92%  64%           1.08% of the supply
    VSS    11.4 mV, 1.62%  54%           1.38% of the supply
    ====== =============== ============= ==========================
+
+The workload's power at TT divides by unit as below (r13, from ``make
+power-breakdown`` on sign-off's power table). Each cell counts with the unit
+that its name gives, or else with the unit to which the flow's placement
+labels assign it. The register files include the 11.5 mW of the
+specification's limit, and their views are typical only, so their figures
+are estimates. These figures are the starting point of later power work.
+
+.. table:: Power by unit (r13, TT, workload)
+
+   ===================================== ========== =======
+   Unit                                  Power (mW) Share
+   ===================================== ========== =======
+   register files (seven)                54.19      57.8%
+   reduction, five phases                23.78      25.4%
+   clock network                         6.43       6.9%
+   tap adaptation                        5.45       5.8%
+   cancel output                         1.59       1.7%
+   reference history                     0.88       0.9%
+   pattern table logic                   0.73       0.8%
+   table adaptation                      0.31       0.3%
+   register port and control registers   0.17       0.2%
+   reference delay logic                 0.14       0.2%
+   spare cells                           0.08       0.1%
+   other                                 0.02       0.0%
+   total                                 93.77      100%
+   ===================================== ========== =======
+
+Leakage is 0.99 mW, of which 0.90 mW is in the register files. Of the
+clock network, the tree builder's column trees take 4.12 mW, the gated
+trees 1.01 mW and the clock gates 0.28 mW. The flops' clock pins take about
+3.9 mW more, estimated from the flops whose output never toggled, within
+the flops' 6.5 mW of internal power. The reference history and tap nets
+whose pins span more than one phase column switch 0.90 mW over 21.6 mm and
+0.52 mW over 80.2 mm (half perimeter), out of 17.3 mW of switching power.
 
 5 Clocks
 ========
@@ -163,24 +195,24 @@ driving cell at the clock port and the 5% derates. The models state the
 nominal spread from the clock pin on (their minimum and maximum clock-tree
 path, rising edge), with the driving cell's slew at the pin but without its
 delay, which is about 4 ps at SS and 2 ps at FF for clk_core and 5 ps and
-3 ps for clk_reg (r10).
+3 ps for clk_reg (r13).
 
-.. table:: Clock insertion delay (r10, ps)
+.. table:: Clock insertion delay (r13, ps)
 
    ========== ======= ============ =================
    Clock      Corner  Mean arrival Model, min to max
    ========== ======= ============ =================
-   clk_core   SS      290.7        230.0 to 304.8
-   clk_core   FF      183.5        146.1 to 196.4
-   clk_reg    SS      58.4         49.6 to 58.6
-   clk_reg    FF      35.5         30.3 to 36.2
+   clk_core   SS      290.0        229.0 to 306.7
+   clk_core   FF      182.7        145.3 to 200.9
+   clk_reg    SS      59.0         50.4 to 60.7
+   clk_reg    FF      36.2         31.0 to 38.2
    ========== ======= ============ =================
 
 The reference history registers (180 clock pins of clk_core) are clocked
 early on purpose. They launch the longest paths of the block, into the first
 reduction stage of every phase, and a branch of their own gives those paths
 more of the period (doc/specification.rst, section 7.4). Their mean arrival
-leads that of the other registers by 41.7 ps at SS and 26.2 ps at FF (r10,
+leads that of the other registers by 43.1 ps at SS and 27.0 ps at FF (r13,
 without derates). No port budget starts or ends at them, so the ports do not
 see the lead, but the models' minimum clock-tree path belongs to a history
 register. A top that balances its clock tree against the block's insertion
@@ -188,23 +220,36 @@ delay should therefore use the mean arrival above, or the reference arrival
 of section 7, and not the models' minimum, which lies about 60 ps below the
 mean at SS.
 
-Among the other clk_core registers the arrival spreads over 37.1 ps at SS
-and 31.8 ps at FF, and within the history over 32.0 ps and 21.1 ps (r10,
-without derates). This is inside the 44.4 ps that the project's clock_tree
-check allows, and the check passes. The port registers lie within 10.4 ps
-of the mean arrival at SS and 9.2 ps at FF (r10), inside sign-off's limit of
+Among the other clk_core registers the arrival spreads over 38.8 ps at SS
+and 37.5 ps at FF, and within the history over 31.8 ps and 20.8 ps (r13,
+without derates). The spare flops are among them. This is inside the
+44.4 ps that the project's clock_tree check allows, and the check passes. The port registers lie within 12.8 ps
+of the mean arrival at SS and 10.8 ps at FF (r13), inside sign-off's limit of
 44.4 ps.
 
-Setup and hold pass sign-off in both modes at SS, TT and FF (r10). The
-worst functional hold slack that the block keeps is 29.8 ps at SS and
-14.2 ps at FF, both on scan connections between registers (tap accumulators
-at SS, the pattern table at FF). On paths from the inputs the worst hold
-slack is 37.3 ps at SS, from ``afe_adc_sample[2]``, and 15.2 ps at FF, from
-``reg_addr[9]``, with 15.6 ps on the AFE inputs and 19.0 ps on the PCS
-inputs (r10). The top's own variation comes on top of it, so hold at the
-PCS and AFE inputs should be checked in flat timing with the netlist and
-SPEF. Scan shift mode keeps the same worst hold slack, and its chain inputs
-keep at least 17.2 ps at FF, from ``scan_in[7]`` (r10).
+Setup and hold pass sign-off in both modes at SS, TT and FF (r13). The
+worst setup slack is 26.3 ps at SS, on a path from the reference history
+into the first reduction stage, and the block keeps at least 15 ps on every
+path for later metal-only changes (doc/specification.rst, section 7.6). The
+worst functional hold slack is 26.6 ps at SS and 14.6 ps at FF, both on the
+AFE inputs (``afe_adc_sample[29]`` at FF). By input group the worst hold
+slack is as follows (r13, ps):
+
+.. table:: Hold slack of the inputs (r13, ps)
+
+   ============ ====== ======
+   Inputs       SS     FF
+   ============ ====== ======
+   ``afe_*``    26.6   14.6
+   ``eq_*``     56.6   19.5
+   ``pcs_*``    56.9   20.1
+   ``reg_*``    45.5   15.1
+   ============ ====== ======
+
+The top's own variation comes on top of it, so hold at the AFE, register and
+PCS inputs should be checked in flat timing with the netlist and SPEF. Scan
+shift mode keeps the same worst hold slack, and its chain inputs keep at
+least 20.4 ps at FF, from ``scan_in[6]`` (r13).
 
 6 Neighbour agreements
 ======================
@@ -262,19 +307,19 @@ The resets are asynchronous and the register clock is asynchronous to the
 core clock. Neither needs a phase relation at the chip level.
 
 The reference register's arrival, which the hand-off SDC files carry as
-latency, is given below for the functional mode (r10). The shift mode's
+latency, is given below for the functional mode (r13). The shift mode's
 reference register is another, and its clk_core figures differ from these
 by less than 1 ps.
 
-.. table:: Reference arrival (r10, ps)
+.. table:: Reference arrival (r13, ps)
 
    ========== ======= ======= =======
    Clock      Corner  Early   Late
    ========== ======= ======= =======
-   clk_core   SS      269.55  312.06
-   clk_core   FF      170.69  195.98
-   clk_reg    SS      52.42   64.21
-   clk_reg    FF      32.50   38.60
+   clk_core   SS      267.30  312.64
+   clk_core   FF      169.09  196.02
+   clk_reg    SS      53.11   65.04
+   clk_reg    FF      32.98   39.27
    ========== ======= ======= =======
 
 8 Resets and start-up
@@ -304,8 +349,9 @@ doc/interface.rst, section 2.
 ======
 
 Eight scan chains are stitched by placement. Chain 7 holds the 83 ``clk_reg``
-flops and chains 0 to 6 the ``clk_core`` flops, 488 or 489 each (r10), so no
-chain crosses a clock. Chain ``i`` runs from ``scan_in[i]`` to
+flops and the 5 ``clk_reg`` spare flops, and chains 0 to 6 the ``clk_core``
+flops with their 50 spares, 495 or 496 each (r13), so no chain crosses a
+clock. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
 .. table:: Test pins by mode

@@ -596,6 +596,11 @@ A metal-only change also needs free tracks where the spares stand. In a
 window of 10.8 um square centred on each group, the global-route usage of
 every signal layer, counted as in section 7.1, must stay at or below 90%.
 
+A metal-only change can neither resize nor buffer, so the base keeps a
+margin for the wire that it adds. Worst setup slack at SS on extracted
+parasitics must be at least +15 ps on every path of the functional mode,
+the paths into the reference history included.
+
 8 Known limitations
 ===================
 

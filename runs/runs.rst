@@ -28,12 +28,20 @@ macros aside.
                             stopped
    r10   650f328    26      sign-off, PASS     +6.0     0        +14.2    0        0/0   8,081
    r11   445f0a8    26      release run, PASS  +6.0     0        +14.2    0        0/0   8,081
+   r12   see record 26      tree stage and     +10.3    0        +5.7     0        --    8,040
+                            global route,
+                            variants
+   r13   8b51df6    26      sign-off           +26.3    0        +14.6    0        0/0   8,174
    ===== ========== ======= ================== ======== ======== ======== ======== ===== ===========
 
 Placement figures are taken with estimated wire parasitics and ideal clocks.
 The figures of r06 to r08, r10 and r11 are the sign-off runs', on extracted
 parasitics, and those of r09 its global route's. r09 is recorded in
-runs/r10_clock_tree.rst.
+runs/r10_clock_tree.rst. r12 compared fenced placements with the unfenced
+one on scratch builds, and its row gives the unfenced variant at global
+route (runs/r12_placement.rst). r13's sign-off failed only its faults check
+(a fault input that could not swap the spare cells), which r14 reruns with
+the mended input (runs/r13_base.rst).
 The hold figure of r06 is the shift mode's at FF (functional hold was met),
 and those of r07, r08, r10 and r11 the worst of both modes. Their DRC column gives the router's
 violations and the DRC deck's markers outside the rules that stock blocks
