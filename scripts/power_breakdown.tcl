@@ -11,24 +11,7 @@ if {![info exists ::env(THREADS)]} {
 }
 source [file join [file dirname [info script]] .. flow place_common.tcl]
 
-proc input_path {variable default} {
-    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-        set path $::env($variable)
-    } else {
-        set path $default
-    }
-    if {![file isfile $path] || ![file readable $path]} {
-        fail "$path not found or not readable (set $variable to another file)"
-    }
-    return [file normalize $path]
-}
-
-proc checksum {path} {
-    if {[catch {exec sha256sum $path} output]} {
-        fail "sha256sum failed on $path: $output"
-    }
-    return [lindex $output 0]
-}
+source [file join [file dirname [info script]] report_common.tcl]
 
 set instances_file [input_path POWER_INSTANCES $root_dir/build/signoff/$design/power/instances.tsv]
 set signoff_report [input_path SIGNOFF_REPORT $root_dir/build/signoff/$design/report.json]
