@@ -538,9 +538,9 @@ group has at least one spare flop.
    ============ ====================== ===== =================================
 
 The control region's groups carry a second flop on clk_reg, since the
-register port runs on that clock. The plan holds 50 groups: 500 gates,
-55 flops (5 of them on clk_reg) and 50 tie cells, 555 spares in all, or 1.1%
-of the 50,474 logic cells. This is a little over the usual 1%, because each
+register port runs on that clock. The plan holds 50 groups with 500 gates
+and 55 flops (5 of them on clk_reg), 555 spares in all or 1.1% of the
+50,474 logic cells, and 50 tie cells that hold their inputs. This is a little over the usual 1%, because each
 group must hold every kind and a change inside the canceller should find a
 group within about one quarter of a column width.
 
