@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco_buffer_probe.tcl
+# buffer_probe.tcl
 # Spare buffer on a neighbouring register output
 # ------------------------------------------------------------------
 
