@@ -2,10 +2,148 @@
 echo_dpd release notes
 ======================
 
-1 Release 1.1, commit 048dc7c
-=============================
+1 Release 1.2, built from commit 4e83065
+========================================
 
 1.1 Release
+-----------
+
+Release 1.2 is built from commit 4e83065 of this repository, the commit of
+its release run r14. The commits after it change only documents and run
+records, and the annotated tag v1.2 was made on the last of them in the
+development repository, so a clone may lack it. The release is a base for
+late function changes made in metal alone. Against 1.1 it carries 555
+spare cells (specification section 7.6), and its setup slack at SS is
++26.3 ps, above the +15 ps that the specification now asks for such
+changes. The RTL, the outline, the pins, the grid and the unfenced
+placement are those of 1.1. The views are built by ``make views`` from the
+final database of run r13 (runs/r13_base.rst).
+
+1.2 Contents
+------------
+
+The release consists of the same eight views as 1.0 (section 3.2), built
+from r13. The LEF is unchanged, since the spares add no pin. The Liberty
+models and the SDC files are new, and handoff/ holds them.
+
+1.3 Results
+-----------
+
+The table below holds the specification's targets against the figures of
+run r13, on extracted parasitics.
+
+.. table:: Targets and results of release 1.2
+
+   ====================================== ============================== ==============================
+   Target                                 Specification                  r13
+   ====================================== ============================== ==============================
+   Core clock at SS, 0.63 V, 100 C        0.8889 ns, no setup violation  +26.3 ps worst setup slack
+   Setup margin for metal-only changes    at least +15 ps at SS          +26.3 ps
+   Hold at SS, TT and FF, both modes      no violation                   +14.6 ps worst (FF)
+   Size                                   about 50,000 cells             50,474 logic cells and 555
+                                                                         spare cells
+   SLVT share                             at most 35% of cells           2.8%
+   Global-route usage over the            at most 90% per layer          41.6% on M2, the highest
+   reduction columns
+   Global-route usage around each spare   at most 90% per layer          59.1% on M4, the worst window
+   group
+   Static IR drop                         at most 3% per rail            1.92% VDD, 1.62% VSS
+   Symbol to DAC code                     at most 5 cycles               4 cycles
+   ADC sample to cancelled sample         at most 4 cycles               4 cycles
+   Clock skew outside the reference       at most 44.4 ps                38.8 ps at SS, 37.5 ps at FF
+   history
+   Views against the block                within 8 ps                    within 3.95 ps
+   (``make check-views``)
+   ====================================== ============================== ==============================
+
+The netlist's bit-exactness to the model rests on sign-off's gatesim, equiv
+and rtl, which all pass in r13.
+
+1.4 Release run
+---------------
+
+Run r13 built the views of 1.2. ``make signoff`` ran from a clean checkout
+of commit 8b51df6 with build/ empty, at 12 threads, through the views.
+``make handoff`` and ``signoff run --record`` on that build gave the
+committed views and runs/signoff.csv, in commit 4e83065, which also mends
+the SLVT fault input (runs/r13_base.rst, section 5). The release run r14
+is ``make signoff`` from a clean checkout of 4e83065 with build/ empty at
+12 threads (runs/r14_release.rst).
+
+The views of r13 have the checksums below. The GDS and the SPEF carry the
+time at which they were written, so their checksums differ from one build
+to the next.
+
+.. table:: Checksums of the r13 views (sha256)
+
+   ====================== ==================================================================
+   File                   sha256
+   ====================== ==================================================================
+   ``echo_dpd.gds``       dc3c40f4ee698553e2bac117c2fd3f6808981c24fa452c38847d695d34c835ea
+   ``echo_dpd.v``         007d66e3beb9c40817c0bd0b3d3938fd482b6c7f174fa4f1fdcc48ca5f2d5f56
+   ``echo_dpd.spef``      e0c48bf856a87fdf8166aec89db32d58972b7885cd000e6df26a3684d254cb4e
+   ``echo_dpd.lef``       19b0e864b2fb29831883514d2304fa7d45c57839311b400c0f0537efc4443a31
+   ``echo_dpd_ss.lib``    ca6898ca4aa0d4d7cfaff5f15fa7bef8f6567204f568a8189a65c485bdc8bc11
+   ``echo_dpd_ff.lib``    d234a04a9abe26074fdb40bd42154772321edb8c7757886095ed38021aea8807
+   ``echo_dpd_func.sdc``  7e299e15eacc4aa601bec8bb91ee6c78f85dc7d40475553c53e9949f858beda3
+   ``echo_dpd_shift.sdc`` e442784dcb61d9f18a85ceb24400c555ad528e4b7b2603087a7892e0482dd6ef
+   ====================== ==================================================================
+
+1.5 Spare cells
+---------------
+
+The spares stand in 50 groups of ten gates (two INVx1, BUFx2, NAND2x1,
+NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AOI22x1), a flop (SDFHx1, a second
+one on clk_reg in the control region) and a TIELO cell that ties their
+inputs. Their names are spare_GROUP_KIND_N, and flow/spare_plan.tcl lists
+the groups with their places. Spare flops are on the scan chains and on
+the ungated clock buffers, so a flop taken into use is already testable.
+``make eco-metal`` reconnects spares on a routed database (its first trial
+was not completed, section 1.6).
+
+1.6 Open items
+--------------
+
+signoff/pending holds no item. The metal-only ECO stage has not yet
+completed a routed change: its trial on r13 was stopped after the router's
+first pass, with 132 violations spread over the die (runs/r13_base.rst,
+section 8). The register files (fakeregfile) have typical-only timing views
+and no layout, so the paths and the power that involve them are estimates,
+and the GDS holds their abstracts only (doc/integration.rst, section 10).
+
+1.7 Verdict at the release commit
+---------------------------------
+
+``make signoff`` at commit 4e83065, on the build of r13, found every stage
+up to date, reran sign-off and the own checks (1,446 s) and ended as
+follows:
+
+.. code-block:: text
+
+   signoff run:  SIGNOFF PASS echo_dpd: 30 passed; not applicable: lock, frozen, antenna, levels
+   own checks:   OWN CHECKS PASS
+
+``signoff run signoff/echo_dpd.toml --release`` on the same build ended in
+``SIGNOFF PASS`` (30 checks), and ``make check-views`` passed on the same
+views, every port group within 3.95 ps of the block.
+
+The release run r14, ``make signoff`` from a clean checkout of 4e83065 with
+build/ empty at 12 threads, repeated r13 exactly, with the views'
+checksums above (GDS and SPEF aside), and ended as follows
+(runs/r14_release.rst):
+
+.. code-block:: text
+
+   signoff run:  SIGNOFF PASS echo_dpd: 30 passed; not applicable: lock, frozen, antenna, levels
+   own checks:   OWN CHECKS PASS
+
+The run took 8,679 s (2 h 25 min) of wall time, with scratch runs and
+continuous integration sharing the machine.
+
+2 Release 1.1, commit 048dc7c
+=============================
+
+2.1 Release
 -----------
 
 Release 1.1 is commit 048dc7c of this repository. The annotated tag v1.1
@@ -20,14 +158,14 @@ limit, and timing models that carry the slew of the block's clock ports,
 which the integrator's check now passes. The RTL, the outline, the pins
 and the grid are those of 1.0.
 
-1.2 Contents
+2.2 Contents
 ------------
 
-The release consists of the same eight views as 1.0 (section 2.2), built
+The release consists of the same eight views as 1.0 (section 3.2), built
 from r10. The LEF is unchanged. The Liberty models and the SDC files are
 new, and handoff/ holds them.
 
-1.3 Results
+2.3 Results
 -----------
 
 The table below holds the specification's targets against the figures of
@@ -57,7 +195,7 @@ run r10, on extracted parasitics.
 The netlist's bit-exactness to the model rests on sign-off's gatesim, equiv
 and rtl, which all pass in r10.
 
-1.4 Release run
+2.4 Release run
 ---------------
 
 Run r10 built the views of 1.1. ``make signoff`` ran from a clean checkout
@@ -69,7 +207,7 @@ sign-off failed only the rebuilt check, because handoff/ still held the
 views of 1.0. ``make handoff`` and ``signoff run --record`` on that build
 gave the committed views and runs/signoff.csv, in commit 445f0a8, and
 ``make signoff`` at that commit, on the same build, reran sign-off and the
-own checks alone (section 1.6). The commits after 445f0a8 change only
+own checks alone (section 2.6). The commits after 445f0a8 change only
 documents. The release run r11, ``make signoff`` from a clean checkout of
 445f0a8 with build/ empty at 12 threads, took 1 h 51 min and repeated
 r10 (runs/r11_release.rst).
@@ -93,7 +231,7 @@ to the next.
    ``echo_dpd_shift.sdc`` 3a1c9536d672881ac56875537f990052b1865dfe5a11dfc8977e57a26075f046
    ====================== ==================================================================
 
-1.5 Open items
+2.5 Open items
 --------------
 
 signoff/pending holds no item. The setup margin at SS is 6.0 ps, against
@@ -102,7 +240,7 @@ views and no layout, so the paths and the power that involve them are
 estimates, and the GDS holds their abstracts only (doc/integration.rst,
 section 10).
 
-1.6 Verdict at the release commit
+2.6 Verdict at the release commit
 ---------------------------------
 
 ``make signoff`` at commit 445f0a8, on the build of r10, took 986 s and
@@ -117,10 +255,10 @@ ended as follows:
 3.62 ps of the block, and ``signoff run signoff/echo_dpd.toml --release``
 on the same build ended in ``SIGNOFF PASS`` (29 checks).
 
-2 Release 1.0, commit 730c5a6
+3 Release 1.0, commit 730c5a6
 =============================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 is commit 730c5a6 of this repository. The annotated tag v1.0
@@ -129,10 +267,10 @@ from a clone. The release hands echo_dpd to chip integration: the echo
 canceller and transmit-DAC predistorter of one port, hardened flat on ASAP7
 at 1.125 GHz. Its views are built by ``make views`` from the final database
 of run r07, and the release run repeats that build from a clean checkout
-(section 2.4).
+(section 3.4).
 doc/integration.rst describes how the views are used.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release consists of the views below, from build/echo_dpd/views. The
@@ -154,7 +292,7 @@ holds them equal to a fresh build.
    ``echo_dpd_ff.lib``        yes            timing model at FF, functional mode
    ========================== ============== ==========================================
 
-2.3 Results
+3.3 Results
 -----------
 
 The table below holds the specification's targets against the figures of
@@ -185,7 +323,7 @@ The netlist's bit-exactness to the model rests on sign-off's gatesim (every
 bench run with the model's vectors, on the synthesized and final netlists,
 from random and all-ones starts), equiv and rtl, which all pass in r07.
 
-2.4 Release run
+3.4 Release run
 ---------------
 
 ``make signoff`` ran once from a clean checkout of commit be1e5ce with
@@ -218,7 +356,7 @@ their checksums differ from one build to the next.
    ``echo_dpd_shift.sdc`` 279982d6a337a4202e4f50e90c6eccfb68b7bb5c8aa2286d3a960ed765b74ce1
    ====================== ==================================================================
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The block is not signed off as a whole. Sign-off passes, and two of the

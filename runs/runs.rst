@@ -32,6 +32,7 @@ macros aside.
                             global route,
                             variants
    r13   8b51df6    26      sign-off           +26.3    0        +14.6    0        0/0   8,174
+   r14   4e83065    26      release run, PASS  +26.3    0        +14.6    0        0/0   8,174
    ===== ========== ======= ================== ======== ======== ======== ======== ===== ===========
 
 Placement figures are taken with estimated wire parasitics and ideal clocks.
@@ -41,7 +42,7 @@ runs/r10_clock_tree.rst. r12 compared fenced placements with the unfenced
 one on scratch builds, and its row gives the unfenced variant at global
 route (runs/r12_placement.rst). r13's sign-off failed only its faults check
 (a fault input that could not swap the spare cells), which r14 reruns with
-the mended input (runs/r13_base.rst).
+the mended input (runs/r13_base.rst). r14 is the release run of 1.2.
 The hold figure of r06 is the shift mode's at FF (functional hold was met),
 and those of r07, r08, r10 and r11 the worst of both modes. Their DRC column gives the router's
 violations and the DRC deck's markers outside the rules that stock blocks
