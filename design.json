@@ -68,7 +68,8 @@
       "+test=saturation",
       "+test=single_tap",
       "+test=inverted",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=invert_error"
     ]
   },
   "spec": "doc/specification.rst",

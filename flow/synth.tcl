@@ -20,7 +20,7 @@ foreach file [concat $synth_libs $macro_libs] {
 
 # The clock gate wrapper is kept as a black box here and replaced by the ICG
 # cell below. Its latch model is for simulation only.
-set slang_args [list --top echo_dpd --blackboxed-module clock_gate]
+set slang_args [list --top echo_dpd --blackboxed-module clock_gate --ignore-assertions]
 if {[info exists ::env(TAPS)] && $::env(TAPS) ne ""} {
     lappend slang_args -G TAPS=$::env(TAPS)
 }

@@ -8,27 +8,17 @@ OWN_CHECKS_DIR := build/own_checks
 
 .PHONY: signoff own-checks power-breakdown path-groups
 
-# Both configurations are judged side by side: release 1.2's base and change
-# 1 on top of it. The sign-off runs and the own checks all run whatever the
-# others find, and the target fails if any does.
-SIGNOFF_ECO_OUT    := build/signoff/$(DESIGN)_eco
-OWN_CHECKS_ECO_DIR := build/own_checks_eco
-
-signoff: synth place cts route route-eco final gds views eco-src eco-synth eco-final eco-gds eco-views  ## base and change to GDS and views, then signoff run and the own checks on both
-	@mkdir -p $(OWN_CHECKS_DIR) $(OWN_CHECKS_ECO_DIR)
+# The sign-off run and the own checks both run whatever the other finds,
+# and the target fails if either does.
+signoff: synth place cts route route-eco final gds views  ## GDS and views, then signoff run and the own checks
+	@mkdir -p $(OWN_CHECKS_DIR)
 	@status=0; \
-	    signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(OWN_CHECKS_DIR)/signoff_run.log 2>&1 & base_pid=$$!; \
-	    signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_ECO_OUT) > $(OWN_CHECKS_ECO_DIR)/signoff_run.log 2>&1 & eco_pid=$$!; \
-	    wait $$base_pid || status=1; \
-	    wait $$eco_pid || status=1; \
-	    cat $(OWN_CHECKS_DIR)/signoff_run.log $(OWN_CHECKS_ECO_DIR)/signoff_run.log; \
+	    signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(OWN_CHECKS_DIR)/signoff_run.log 2>&1 || status=1; \
+	    cat $(OWN_CHECKS_DIR)/signoff_run.log; \
 	    tclsh scripts/own_checks.tcl 2>&1 | tee $(OWN_CHECKS_DIR)/own_checks.log || status=1; \
-	    $(OWN_CHECKS_ECO) tclsh scripts/own_checks.tcl 2>&1 | tee $(OWN_CHECKS_ECO_DIR)/own_checks.log || status=1; \
 	    echo ""; \
-	    echo "signoff run $(DESIGN):      $$(grep -E '^SIGNOFF ' $(OWN_CHECKS_DIR)/signoff_run.log | tail -n 1)"; \
-	    echo "signoff run $(DESIGN)_eco:  $$(grep -E '^SIGNOFF ' $(OWN_CHECKS_ECO_DIR)/signoff_run.log | tail -n 1)"; \
-	    echo "own checks $(DESIGN):       $$(grep -E '^OWN CHECKS ' $(OWN_CHECKS_DIR)/own_checks.log | tail -n 1)"; \
-	    echo "own checks $(DESIGN)_eco:   $$(grep -E '^OWN CHECKS ' $(OWN_CHECKS_ECO_DIR)/own_checks.log | tail -n 1)"; \
+	    echo "signoff run $(DESIGN):  $$(grep -E '^SIGNOFF ' $(OWN_CHECKS_DIR)/signoff_run.log | tail -n 1)"; \
+	    echo "own checks $(DESIGN):   $$(grep -E '^OWN CHECKS ' $(OWN_CHECKS_DIR)/own_checks.log | tail -n 1)"; \
 	    exit $$status
 
 own-checks:  ## the project's own checks on what is built, against signoff/pending

@@ -63,14 +63,27 @@ class TransmitDac:
 
 
 class Slicer:
-    """Far-end PAM4 decision on the cancelled sample."""
+    """Far-end PAM4 decision on the cancelled sample.
 
-    def __init__(self, amplitude):
+    An error bit of 1 means a negative error, or with positive_one (the
+    opposite convention) a positive one.
+    """
+
+    def __init__(self, amplitude, positive_one=False):
         self.levels = [4 * amplitude * (2 * symbol - 3) for symbol in range(4)]
+        self.positive_one = positive_one
+
+    def error_of(self, cancelled):
+        decision = min(self.levels, key=lambda level: abs(cancelled - level))
+        return cancelled - decision
 
     def error_negative(self, cancelled):
-        decision = min(self.levels, key=lambda level: abs(cancelled - level))
-        return int(cancelled - decision < 0)
+        return int(self.error_of(cancelled) < 0)
+
+    def error_bit(self, cancelled):
+        if self.positive_one:
+            return int(self.error_of(cancelled) > 0)
+        return self.error_negative(cancelled)
 
 
 # ------------------------------------------------------------------
@@ -181,13 +194,14 @@ class Plan:
 
 
 class ClosedLoop:
-    def __init__(self, model, plan, echo, dac=None, far_amplitude=16, noise=0.4, seed=1):
+    def __init__(self, model, plan, echo, dac=None, far_amplitude=16, noise=0.4, seed=1,
+                 positive_one=False):
         self.model = model
         self.plan = plan
         self.echo = echo
         self.dac = dac or TransmitDac()
         self.far_amplitude = far_amplitude
-        self.slicer = Slicer(far_amplitude)
+        self.slicer = Slicer(far_amplitude, positive_one)
         self.noise = noise
         self.random = random.Random(seed)
         self.requester = Requester(plan.operations, plan.reg_reset)
@@ -247,7 +261,7 @@ class ClosedLoop:
             error_valid = 1
             error_sign = 0
             for p, sample in enumerate(source[1]):
-                error_sign |= self.slicer.error_negative(sample) << p
+                error_sign |= self.slicer.error_bit(sample) << p
 
         # PCS symbols
         pcs_valid = int(line not in plan.pcs_gaps)

@@ -11,7 +11,7 @@ import operator
 
 PHASES          = 5
 TABLE_ENTRIES   = 64
-GAIN_REFERENCE  = 63
+REFERENCE_ENTRIES = (3, 12, 48, 63)
 RING_ENTRIES    = 128
 GUARD_FULL      = 128
 DELAY_MIN       = 1
@@ -37,6 +37,9 @@ ADDRESS_TABLE         = 0x1000
 ADDRESS_TAP           = 0x2000
 
 CONTROL_RESET         = 0x3
+CONTROL_BITS          = 0x7
+INVERT_ERROR          = 0x4
+ALL_PHASES            = (1 << PHASES) - 1
 TAP_STEP_RESET        = 0x4
 LEVEL_STEP_RESET      = 0x8
 ERROR_DELAY_RESET     = 100
@@ -388,7 +391,7 @@ class EchoDpd:
                     references.extend(reversed(word[2]))
                 c.tap_references = references[4 - phase:4 - phase + self.taps]
             index = newest[1][phase]
-            c.level_request = taps[0] != 0 and index != GAIN_REFERENCE
+            c.level_request = taps[0] != 0 and index not in REFERENCE_ENTRIES
             c.level_index = index
             c.level_down = c.sign * (1 if taps[0] > 0 else -1) < 0
         c.level_accept = (c.level_request and not (self.control & 2)
@@ -516,6 +519,10 @@ class EchoDpd:
         n.error_sign = port.error_sign
         n.error_phase = self.phase
 
+        # inverted at the capture, a stage before the freeze bits
+        if self.control & INVERT_ERROR:
+            n.error_sign = port.error_sign ^ ALL_PHASES
+
         # delayed history, never gated
         n.delayed = [self.ring_read_word] + self.delayed[:-1]
 
@@ -590,7 +597,7 @@ class EchoDpd:
             return
         data = self.hold_wdata
         if c.access_address == ADDRESS_CONTROL:
-            n.control = data & 3
+            n.control = data & CONTROL_BITS
         elif c.access_address == ADDRESS_TAP_STEP:
             n.tap_step = data & 15
         elif c.access_address == ADDRESS_LEVEL_STEP:
@@ -604,7 +611,6 @@ class EchoDpd:
             n.req_s2 = 0
             n.busy = 0
             n.ack_core = 0
-            n.rdata_core = 0
             return
         n.req_s1 = self.req_q
         n.req_s2 = self.req_s1
@@ -633,9 +639,6 @@ class EchoDpd:
         n.reg_sync2 = self.reg_sync1 if port.rst_reg_n else 0
         if reset:
             n.req_q = 0
-            n.hold_address = 0
-            n.hold_write = 0
-            n.hold_wdata = 0
             n.ack_s1 = 0
             n.ack_s2 = 0
             n.reg_ack = 0

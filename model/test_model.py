@@ -264,11 +264,125 @@ def test_unknown_start():
 
 
 # ------------------------------------------------------------------
+# INVERT_ERROR (CONTROL bit 2)
+# ------------------------------------------------------------------
+
+class ComplementLoop(ClosedLoop):
+    """Equalizer of the opposite convention: every error sign complemented."""
+
+    def core_source(self, line, outputs):
+        inputs = super().core_source(line, outputs)
+        inputs.error_sign ^= model.ALL_PHASES
+        return inputs
+
+
+def run_loop(loop_class, controls, lines=1500):
+    plan = Plan(lines)
+    plan.operations = [write(model.ADDRESS_ERROR_DELAY, 20), write(model.ADDRESS_TAP_STEP, 6),
+                       write(model.ADDRESS_LEVEL_STEP, 11)]
+    plan.operations += [write(model.ADDRESS_CONTROL, value) for value in controls]
+    dut = model.EchoDpd(26)
+    loop = loop_class(dut, plan, EchoPath([768, 410, -230, 128, -70]), seed=9)
+    core, _ = model.run(dut, plan.core_lines, loop.core_source, loop.reg_source)
+    return dut, [vars(outputs) for _, outputs in core]
+
+
+def test_invert_mirror():
+    base, base_outputs = run_loop(ClosedLoop, (3, 0))
+    mirror, mirror_outputs = run_loop(ComplementLoop, (7, 4))
+    away, away_outputs = run_loop(ComplementLoop, (3, 0))
+    assert mirror.control == 4 and base.control == 0
+    assert mirror_outputs == base_outputs, "complemented signs with the bit set differ"
+    assert mirror.tap_accumulators == base.tap_accumulators
+    assert mirror.table == base.table, "the level rule is not inverted with the taps"
+    assert away_outputs != base_outputs and away.tap_accumulators[0] < 0 < base.tap_accumulators[0]
+
+
+def test_invert_capture_edge():
+    delay = 20
+    step = 4
+    taps = 26
+    plan = Plan(1600)
+    plan.operations = [write(model.ADDRESS_ERROR_DELAY, delay),
+                       write(model.ADDRESS_TAP_STEP, step),
+                       write(model.ADDRESS_CONTROL, 0),
+                       write(model.ADDRESS_CONTROL, 4, after_core_line=700),
+                       write(model.ADDRESS_CONTROL, 0, after_core_line=1000),
+                       write(model.ADDRESS_CONTROL, 4, after_core_line=1300)]
+    dut = LoggingModel(taps)
+    loop = ClosedLoop(dut, plan, EchoPath([768, 410, -230, 128, -70]), seed=8)
+    core, _ = model.run(dut, plan.core_lines, loop.core_source, loop.reg_source)
+
+    # access lines of the CONTROL writes, counted from the model's record
+    writes = [(cycle + 1, data) for cycle, address, flag, data in dut.accesses
+              if flag and address == model.ADDRESS_CONTROL]
+    assert [data for _, data in writes] == [0, 4, 0, 4], writes
+    first_cycle = max(plan.core_reset) + 2
+    delay_write = [cycle + 1 for cycle, address, flag, _ in dut.accesses
+                   if flag and address == model.ADDRESS_ERROR_DELAY][0]
+    open_line = max(first_cycle + model.GUARD_FULL, delay_write + model.GUARD_FULL, writes[0][0])
+
+    references = []
+    for valid, block, _ in dut.blocks_sent:
+        references.extend(block if valid else [0] * 5)
+
+    def expected_taps(shift):
+        """Taps with the inversion starting at the error presented in line a+shift."""
+        expected = [0] * taps
+        for m in range(open_line, len(dut.blocks_sent) - 1):
+            inputs, _ = core[m]
+            block = m - 6 - delay
+            phase = (m - 1 - first_cycle) % model.PHASES
+            if not inputs.error_valid or not dut.blocks_sent[block][0]:
+                continue
+            inverted = 0
+            for access, data in writes:
+                if m >= access + shift:
+                    inverted = data & model.INVERT_ERROR
+            sign = -1 if ((inputs.error_sign >> phase) & 1) ^ bool(inverted) else 1
+            for j in range(taps):
+                expected[j] = model.saturate(
+                    expected[j] + sign * (references[5 * block + phase - j] << step), 22)
+        return expected
+
+    at_capture = expected_taps(1)
+    assert dut.tap_accumulators == at_capture, "inversion not from the error captured at a+2"
+    assert expected_taps(0) != at_capture, "one error early does not show"
+    assert expected_taps(2) != at_capture, "one error late does not show"
+
+
+class ControlLog(model.EchoDpd):
+    def __init__(self, taps=26):
+        super().__init__(taps)
+        self.control_log = []
+
+    def core_edge(self, port):
+        cycle = super().core_edge(port)
+        self.control_log.append(self.control)
+        return cycle
+
+
+def test_invert_resets():
+    plan = Plan(1400)
+    plan.operations = [write(model.ADDRESS_CONTROL, 0xFFFFFFFF)]
+    plan.reg_reset |= set(range(40, 43))
+    plan.core_reset |= set(range(900, 910))
+    dut = ControlLog()
+    loop = ClosedLoop(dut, plan, EchoPath([768]), seed=4)
+    model.run(dut, plan.core_lines, loop.core_source, loop.reg_source)
+    log = dut.control_log
+    assert log[20] == 3 and log[880] == 7, (log[20], log[880])
+    assert 7 in log[:300] and log[300:900] == [7] * 600, "a register reset changed CONTROL"
+    assert log[905] == 3 and log[-1] == 3, "the core reset left INVERT_ERROR set"
+
+
+# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 
 TESTS = [test_rounding, test_saturation, test_code_rule, test_pattern_index, test_latency,
-         test_taps_24_and_40, test_unknown_start]
+         test_taps_24_and_40, test_unknown_start,
+         test_invert_mirror, test_invert_capture_edge, test_invert_resets]
 
 
 def main():

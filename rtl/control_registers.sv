@@ -19,6 +19,7 @@ module control_registers #(
   input  logic [21:0] tap_readback,
   output logic        freeze_taps,
   output logic        freeze_levels,
+  output logic        invert_error,
   output logic [3:0]  tap_step,
   output logic [15:0] level_step_mask,
   output logic [6:0]  error_delay,
@@ -95,6 +96,7 @@ module control_registers #(
     if (!rst_n) begin
       freeze_taps     <= 1'b1;
       freeze_levels   <= 1'b1;
+      invert_error    <= 1'b0;
       tap_step        <= 4'd4;
       level_step      <= 4'd8;
       level_step_mask <= 16'h00ff;
@@ -104,6 +106,7 @@ module control_registers #(
       if (control_write) begin
         freeze_taps   <= access_data[0];
         freeze_levels <= access_data[1];
+        invert_error  <= access_data[2];
       end
       if (tap_step_write) begin
         tap_step <= access_data[3:0];
@@ -139,7 +142,7 @@ module control_registers #(
     else begin
       case (word_address)
         ID_ADDRESS:          read_data = ID_VALUE;
-        CONTROL_ADDRESS:     read_data = {30'd0, freeze_levels, freeze_taps};
+        CONTROL_ADDRESS:     read_data = {29'd0, invert_error, freeze_levels, freeze_taps};
         TAP_STEP_ADDRESS:    read_data = {28'd0, tap_step};
         LEVEL_STEP_ADDRESS:  read_data = {28'd0, level_step};
         ERROR_DELAY_ADDRESS: read_data = {25'd0, error_delay};

@@ -70,6 +70,7 @@ module echo_dpd #(
   logic [31:0]           read_data;
   logic                  freeze_taps;
   logic                  freeze_levels;
+  logic                  invert_error;
   logic [3:0]            tap_step;
   logic [15:0]           level_step_mask;
   logic [6:0]            error_delay;
@@ -209,6 +210,7 @@ module echo_dpd #(
     .ring_indices    (ring_indices),
     .error_valid     (eq_error_valid),
     .error_sign      (eq_error_sign),
+    .invert_error    (invert_error),
     .adapt_open      (adapt_open),
     .freeze_taps     (freeze_taps),
     .tap_step        (tap_step),
@@ -259,6 +261,7 @@ module echo_dpd #(
     .tap_readback    (tap_readback),
     .freeze_taps     (freeze_taps),
     .freeze_levels   (freeze_levels),
+    .invert_error    (invert_error),
     .tap_step        (tap_step),
     .level_step_mask (level_step_mask),
     .error_delay     (error_delay),

@@ -28,6 +28,7 @@ module register_bridge (
   logic        ack_core;
   logic [31:0] rdata_core;
   logic        ack_s2;
+  logic [48:0] hold;
 
   // ------------------------------------------------------------------
   // Requester side (clk_reg)
@@ -42,14 +43,11 @@ module register_bridge (
     end
   end
 
-  // Hold registers, stable while the core side uses them
+  // Hold registers. A register-port reset neither clears nor loads them,
+  // because the core side can still take an access from them until it
+  // sees req_q fall.
   always_ff @(posedge clk_reg) begin
-    if (!rst_reg_n) begin
-      access_write   <= 1'b0;
-      access_address <= '0;
-      access_data    <= '0;
-    end
-    else if (reg_req && !req_q) begin
+    if (rst_reg_n && reg_req && !req_q) begin
       access_write   <= reg_write;
       access_address <= reg_addr;
       access_data    <= reg_wdata;
@@ -109,14 +107,18 @@ module register_bridge (
     end
   end
 
-  // A write returns zero
+  // Read data has no reset, because an acknowledge already on its way to
+  // clk_reg outlives a core reset. A write returns zero.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      rdata_core <= '0;
-    end
-    else if (busy) begin
+    if (busy) begin
       rdata_core <= access_write ? 32'd0 : read_data;
     end
   end
+
+  // Hold registers stay still while the core can take an access from them
+  assign hold = {access_write, access_address, access_data};
+
+  hold_stable : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !req_s2 || ack_core || hold == $past(hold));
 
 endmodule

@@ -14,6 +14,7 @@ module tap_adapt #(
   input  logic [29:0]        ring_indices,
   input  logic               error_valid,
   input  logic [4:0]         error_sign,
+  input  logic               invert_error,
   input  logic               adapt_open,
   input  logic               freeze_taps,
   input  logic [3:0]         tap_step,
@@ -36,6 +37,7 @@ module tap_adapt #(
   logic [5:0]             newest_index;
   logic                   update_enable;
   logic [11:0]            first_tap;
+  logic                   reference_entry;
   logic [21:0]            accumulators [64];
 
   // ------------------------------------------------------------------
@@ -52,7 +54,9 @@ module tap_adapt #(
     end
   end
 
-  assign phase_sign = |(error_sign & phase);
+  // Polarity is applied ahead of the capture, so taps and levels see
+  // the same sign
+  assign phase_sign = (|(error_sign & phase)) ^ invert_error;
 
   always_ff @(posedge clk) begin
     captured_valid <= error_valid;
@@ -152,7 +156,13 @@ module tap_adapt #(
 
   assign first_tap     = accumulators[0][21:10];
   assign level_index   = newest_index;
-  assign level_request = captured_valid & newest_valid & adapt_open & (first_tap != '0) & (newest_index != 6'd63);
+  // Patterns 003, 030, 300 and 333 keep their nominal levels as the
+  // reference of gain and intersymbol terms
+  assign reference_entry = newest_index == 6'd3
+                         | newest_index == 6'd12
+                         | newest_index == 6'd48
+                         | newest_index == 6'd63;
+  assign level_request   = captured_valid & newest_valid & adapt_open & (first_tap != '0) & ~reference_entry;
   assign level_down    = captured_sign ^ first_tap[11];
 
   // ------------------------------------------------------------------

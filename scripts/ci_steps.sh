@@ -37,14 +37,6 @@ step_function() {
 step_function > "$log_dir/function.log" 2>&1 &
 function_pid=$!
 
-# The change's bench runs on its patched copy, also with Verilator
-step_eco() {
-    make eco-src \
-        && signoff run signoff/echo_dpd_eco.toml --only design,bench,mutants --out build/signoff/ci-eco
-}
-step_eco > "$log_dir/eco.log" 2>&1 &
-eco_pid=$!
-
 step model make check-model
 step global-place make global-place THREADS=8
 step early signoff run signoff/echo_dpd.toml --early build/echo_dpd/3_2_global_place.odb \
@@ -71,7 +63,6 @@ collect() {
 }
 
 collect function "$function_pid"
-collect eco "$eco_pid"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

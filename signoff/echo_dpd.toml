@@ -66,12 +66,12 @@ reason = "request and acknowledge of the four-phase register handshake, each thr
 [[crossing]]
 scheme = "qualified"
 from   = ["register_bridge.access_address", "register_bridge.access_write", "register_bridge.access_data"]
-reason = "hold registers of the register port, loaded before req_q rises and held until the acknowledge returns; the core reads them only from the access cycle, which follows from the synchronized request"
+reason = "hold registers of the register port, loaded only out of register-port reset at the clk_reg edge where req_q rises, after req_q has been low for at least one clk_reg cycle, and cleared by no reset; the core reads them only from the access cycle, which follows from the synchronized request, and they hold until the next request after the core has seen req_q fall"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["register_bridge.rdata_core"]
-reason = "read data, held from its load until the next access; reg_rdata takes it when the synchronized acknowledge rises"
+reason = "read data, loaded only in the cycle after an access cycle and cleared by no reset, so it holds from its load until the next access; reg_rdata takes it when the synchronized acknowledge rises"
 
 # ------------------------------------------------------------------
 # Structure

@@ -1,1 +1,0 @@
-invert_error
