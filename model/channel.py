@@ -190,6 +190,8 @@ class Plan:
         self.error_gaps = set()
         self.symbol_override = {}
         self.echo_changes = {}
+        self.dac_changes = {}
+        self.far_changes = {}
         self.operations = []
 
 
@@ -211,6 +213,7 @@ class ClosedLoop:
         self.far_levels = {}
         self.cancelled = {}
         self.dac_amplitude = []
+        self.transmitted = []
         self.residuals = []
         self.adc_clipped = 0
         self.outputs_defined = False
@@ -227,6 +230,11 @@ class ClosedLoop:
         self.outputs_defined = self.outputs_defined or not rst_core_n
         if line in plan.echo_changes:
             self.echo = plan.echo_changes[line]
+        if line in plan.dac_changes:
+            self.dac = plan.dac_changes[line]
+        if line in plan.far_changes:
+            self.far_amplitude = plan.far_changes[line]
+            self.slicer = Slicer(self.far_amplitude, self.slicer.positive_one)
 
         # ADC samples from the DAC blocks already sent
         adc = []
@@ -291,6 +299,7 @@ class ClosedLoop:
             index = pattern_index(symbols[p], previous, before_previous)
             level = self.dac.level(outputs.dac_code[p], index)
             self.real_levels.append(level)
+            self.transmitted.append((line, level, nominal_level(symbols[p])))
             amplitude += abs(level)
             before_previous, previous = previous, symbols[p]
         self.previous = (before_previous, previous)
@@ -317,20 +326,42 @@ class ClosedLoop:
         values = [value for line, value in self.dac_amplitude if first_line <= line < last_line]
         return sum(values) / len(values)
 
+    def forget(self, line):
+        """Drops what lines before line - 200 left behind, for long runs."""
+        for kept in (self.sent, self.far_levels, self.cancelled):
+            for old_line in [old_line for old_line in kept if old_line < line - 200]:
+                del kept[old_line]
+        for kept in (self.transmitted, self.residuals, self.dac_amplitude):
+            kept[:] = [entry for entry in kept if entry[0] >= line - 200]
+
+    def transmit_gain(self, first_line, last_line):
+        """Least-squares gain of the DAC levels against nominal, and the RMS error."""
+        pairs = [(level, nominal) for line, level, nominal in self.transmitted
+                 if first_line <= line < last_line]
+        gain = sum(level * nominal for level, nominal in pairs) / sum(nominal * nominal
+                                                                      for _, nominal in pairs)
+        error = (sum((level - nominal) ** 2 for level, nominal in pairs) / len(pairs)) ** 0.5
+        return gain, error
+
     def tap_targets(self):
-        """Taps that cancel the echo with the gain reference entry at its nominal level."""
+        """Taps that cancel the echo, scaled by entry 63's real DAC level against nominal."""
         reference_level = self.dac.level(96, 63)
         return [coefficient * reference_level / 24.0 for coefficient in self.echo.coefficients]
 
-    def level_targets(self, iterations=60):
-        """Levels at which codes and real DAC levels agree with the gain reference."""
-        reference_level = self.dac.level(96, 63)
+    def level_targets(self, iterations=60, dac=None):
+        """Levels at which codes and real DAC levels agree, scaled as the taps are.
+
+        The other reference entries also pin the DAC's linear terms, so the
+        cases compare levels with these targets within a tolerance.
+        """
+        dac = dac or self.dac
+        reference_level = dac.level(96, 63)
         targets = []
         for index in range(64):
             nominal = nominal_level(index >> 4)
             level = float(nominal)
             for _ in range(iterations):
                 code = min(max(4 * (2 * nominal - level), -128), 127)
-                level = 0.5 * level + 0.5 * 24.0 * self.dac.level(code, index) / reference_level
+                level = 0.5 * level + 0.5 * 24.0 * dac.level(code, index) / reference_level
             targets.append(level)
         return targets

@@ -677,12 +677,13 @@ def reg_edge_time(line):
     return REG_PERIOD_PS * line + REG_FIRST_EDGE_PS
 
 
-def run(model, core_lines, core_source, reg_source):
+def run(model, core_lines, core_source, reg_source, record=True):
     """Interleave both clocks in time order.
 
     core_source(line, outputs) and reg_source(line, outputs) return the
     inputs of a line after seeing the outputs of that line. The result is
-    two lists of (inputs, outputs), one entry per line.
+    two lists of (inputs, outputs), one entry per line, left empty without
+    record.
     """
     core_record = []
     reg_record = []
@@ -706,7 +707,8 @@ def run(model, core_lines, core_source, reg_source):
                 outputs = model.core_outputs()
                 core_inputs = core_source(core_line, outputs)
                 model.core_reset_input(core_inputs.rst_core_n)
-                core_record.append((core_inputs, outputs))
+                if record:
+                    core_record.append((core_inputs, outputs))
             core_at_edge = not core_at_edge
         else:
             if reg_at_edge:
@@ -716,6 +718,7 @@ def run(model, core_lines, core_source, reg_source):
                 outputs = model.reg_outputs()
                 reg_inputs = reg_source(reg_line, outputs)
                 model.reg_reset_input(reg_inputs.rst_reg_n)
-                reg_record.append((reg_inputs, outputs))
+                if record:
+                    reg_record.append((reg_inputs, outputs))
             reg_at_edge = not reg_at_edge
     return core_record, reg_record

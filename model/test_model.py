@@ -4,11 +4,12 @@
 # Directed checks of the reference model
 # ------------------------------------------------------------------
 
+import multiprocessing
 import random
 import sys
 
 import echo_dpd_model as model
-from channel import ClosedLoop, EchoPath, Plan, decaying_echo, write
+from channel import ClosedLoop, EchoPath, Plan, TransmitDac, decaying_echo, write
 
 
 # ------------------------------------------------------------------
@@ -380,17 +381,103 @@ def test_invert_resets():
 # Main
 # ------------------------------------------------------------------
 
+# ------------------------------------------------------------------
+# Transmit amplitude over long closed-loop runs
+# ------------------------------------------------------------------
+
+# Twelve-tap echo of 2.5, -1.1, 0.7, ... ADC LSB per level unit
+SHORT_ECHO = [640, -281.6, 179.2, 115.2, -76.8, 51.2, 38.4, -25.6, 20.48, 12.8, -10.24, 7.68]
+
+
+def amplitude_windows(lines, operations, window, positive_one=False, seed=3):
+    """Transmit gain and RMS error per window of an ideal-DAC loop without far-end signal."""
+    plan = Plan(lines)
+    plan.operations = operations
+    dut = model.EchoDpd(26)
+    loop = ClosedLoop(dut, plan, EchoPath(SHORT_ECHO), dac=TransmitDac(0.0, 0.0, 0.0, 0.0),
+                      far_amplitude=0, seed=seed, positive_one=positive_one)
+    windows = []
+
+    def source(line, outputs):
+        if line and line % window == 0:
+            windows.append((line,) + loop.transmit_gain(line - window, line))
+            loop.forget(line)
+        return loop.core_source(line, outputs)
+
+    model.run(dut, lines, source, loop.reg_source, record=False)
+    return windows
+
+
+def gain_range(windows):
+    gains = [gain for _, gain, _ in windows]
+    return "transmit gain %.4f to %.4f, error up to %.2f level units rms" % (
+        min(gains), max(gains), max(error for _, _, error in windows))
+
+
+def test_amplitude_reset_steps():
+    operations = [write(model.ADDRESS_ERROR_DELAY, 7), write(model.ADDRESS_CONTROL, 0)]
+    windows = amplitude_windows(2000001, operations, 250000)
+    outside = [(line, round(gain, 4)) for line, gain, _ in windows[1:] if abs(gain - 1.0) > 0.01]
+    assert len(windows) == 8 and not outside, \
+        "transmit gain more than 1%% from nominal in windows ending %s" % outside
+    assert all(error < 0.5 for _, _, error in windows[1:]), windows
+    return "reset steps, cycles 250000-2000000: " + gain_range(windows[1:])
+
+
+# Acquisition at the reset steps, then 300,000 cycles at a corner of the
+# allowed steps, judged over the last 200,000
+def corner_windows(steps):
+    tap_step, level_step = steps
+    operations = [write(model.ADDRESS_ERROR_DELAY, 7), write(model.ADDRESS_CONTROL, 0),
+                  write(model.ADDRESS_TAP_STEP, tap_step, after_core_line=100000),
+                  write(model.ADDRESS_LEVEL_STEP, level_step)]
+    windows = amplitude_windows(400001, operations, 10000)
+    return [window for window in windows if window[0] > 200000]
+
+
+def test_amplitude_step_corners():
+    corners = [(6, 14), (0, 14), (6, 0), (0, 0)]
+    with multiprocessing.Pool(len(corners)) as pool:
+        results = pool.map(corner_windows, corners)
+    figures = []
+    for (tap_step, level_step), windows in zip(corners, results):
+        outside = [(line, round(gain, 4)) for line, gain, _ in windows if abs(gain - 1.0) > 0.01]
+        assert len(windows) == 20 and not outside, \
+            "TAP_STEP %d, LEVEL_STEP %d: transmit gain more than 1%% from nominal in windows " \
+            "ending %s" % (tap_step, level_step, outside)
+        figures.append("TAP_STEP %d, LEVEL_STEP %d: %s" % (tap_step, level_step,
+                                                         gain_range(windows)))
+    return "; ".join(figures)
+
+
+def test_amplitude_after_wrong_polarity():
+    operations = [write(model.ADDRESS_ERROR_DELAY, 7), write(model.ADDRESS_TAP_STEP, 6),
+                  write(model.ADDRESS_LEVEL_STEP, 14), write(model.ADDRESS_CONTROL, 0),
+                  write(model.ADDRESS_CONTROL, 4, after_core_line=20000)]
+    windows = amplitude_windows(100001, operations, 10000, positive_one=True)
+    outside = [(line, round(gain, 4)) for line, gain, _ in windows
+               if line > 70000 and abs(gain - 1.0) > 0.01]
+    assert len(windows) == 10 and not outside, \
+        "transmit gain more than 1%% from nominal in windows ending %s" % outside
+    return "cycles 70000-100000: " + gain_range([window for window in windows
+                                                 if window[0] > 70000])
+
+
 TESTS = [test_rounding, test_saturation, test_code_rule, test_pattern_index, test_latency,
          test_taps_24_and_40, test_unknown_start,
-         test_invert_mirror, test_invert_capture_edge, test_invert_resets]
+         test_invert_mirror, test_invert_capture_edge, test_invert_resets,
+         test_amplitude_after_wrong_polarity, test_amplitude_step_corners,
+         test_amplitude_reset_steps]
 
 
 def main():
     failed = 0
     for test in TESTS:
         try:
-            test()
+            figure = test()
             print("pass  " + test.__name__)
+            if figure:
+                print("    " + figure)
         except AssertionError as error:
             failed += 1
             print("FAIL  %s: %s" % (test.__name__, error))

@@ -37,7 +37,10 @@ step_function() {
 step_function > "$log_dir/function.log" 2>&1 &
 function_pid=$!
 
-step model make check-model
+# The model checks run for minutes in Python alone, so they also go aside
+make check-model > "$log_dir/model.log" 2>&1 &
+model_pid=$!
+
 step global-place make global-place THREADS=8
 step early signoff run signoff/echo_dpd.toml --early build/echo_dpd/3_2_global_place.odb \
     --out build/signoff/ci-early
@@ -63,6 +66,7 @@ collect() {
 }
 
 collect function "$function_pid"
+collect model "$model_pid"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

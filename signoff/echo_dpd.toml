@@ -194,3 +194,30 @@ build   = "env THREADS=4 BUILD_DIR=build/echo_dpd OUT_LIB=build/echo_dpd/views/e
 command = "env THREADS=4 tclsh scripts/check_views.tcl"
 says    = "ps against block"
 needs   = ["build/echo_dpd/6_final.odb", "build/echo_dpd/views/echo_dpd.spef"]
+
+[[fault]]
+name    = "route_usage_crowded_guides"
+build   = "env IN_ODB=build/echo_dpd/5_1_global_route.odb OUT_ODB=build/echo_dpd/5_1_global_route.odb FLOORPLAN_REPORT=build/echo_dpd/reports/2_1_floorplan.rpt openroad -no_init -no_splash -threads 2 -exit tests/faults/route_usage_crowded_guides.tcl"
+command = "openroad -no_init -no_splash -threads 2 -exit scripts/check_route_usage.tcl"
+says    = "mean M4 usage"
+needs   = ["build/echo_dpd/5_1_global_route.odb"]
+
+# ------------------------------------------------------------------
+# Faults of the bench and the model checks
+# ------------------------------------------------------------------
+
+# Each restores a defect of an earlier release, which the reset cases, the
+# hold_stable assertion or the transmit-amplitude checks must catch.
+
+[[fault]]
+patch   = "tests/faults/bridge_hold_reset.patch"
+fails   = "bench"
+
+[[fault]]
+patch   = "tests/faults/bridge_rdata_reset.patch"
+fails   = "bench"
+
+[[fault]]
+patch   = "tests/faults/model_one_reference.patch"
+command = "python3 -B model/test_model.py"
+says    = "transmit gain more than 1%"
