@@ -9,10 +9,13 @@ The plan of the block was reviewed before design work against its
 requirements. The reviewers worked concrete cases through it and reported
 only faults that they could show. A second reading of the plan added cases
 S1 to S5. Rows P1 to P5 come from a reading of the plan for the spare cells
-of release 1.2, and rows C1 to C5 from a reading of the plan for change 1,
-the error-sign polarity made in metal (specification, section 7.7). The
-specification in doc/specification.rst and doc/interface.rst carries every
-fix below, and no requirement was eased.
+of release 1.2, and rows C1 to C5 from a reading of the plan for
+INVERT_ERROR as a metal-only change of release 1.3 (runs/r15_change.rst).
+Rows C2, C3 and C5 concern that metal change alone, since the bit is now in
+the RTL. Rows D1 to D3 come from simulation of release 1.3 at its ports
+against a model written from the documents. The specification in
+doc/specification.rst and doc/interface.rst carries every fix below, and no
+requirement was eased.
 
 2 Findings
 ==========
@@ -59,8 +62,8 @@ test or run that covers it. Test names are runs of the testbench
    S1   serious  With tap 0 negative, a level moved by the     The level moves by the error sign times the   inverted (negative tap 0: levels converge)
                  error sign alone runs away.                   sign of tap 0, and not at all when tap 0 is
                                                                zero.
-   S2   serious  Taps and levels can settle at any common      Entry 63 is the gain reference and is never   inverted and workload (transmit amplitude within a
-                 scale, so the transmit amplitude drifts.      adapted.                                      few percent of nominal, checked by the model)
+   S2   serious  Taps and levels can settle at any common      Entries 3, 12, 48 and 63 keep their nominal   inverted part B and the model checks of the
+                 scale, so the transmit amplitude drifts.      levels (row D3).                              transmit amplitude (row D3)
    S3   serious  The guard used the current d, which a core    Both freeze bits reset to 1, and the guard    reset_core (adaptation frozen after the reset
                  reset returns to its reset value, so errors   waits 128 cycles whatever d holds; a write to until software writes d and clears the freeze
                  of pre-reset blocks still moved taps.         d restarts it.                                bits)
@@ -92,7 +95,7 @@ test or run that covers it. Test names are runs of the testbench
    C1   serious  Each tap's flipped register takes phase_sign  The XOR sits between the phase_sign driver    invert_error (opposite convention, bit set, bit-
                  directly, so an XOR at captured_sign alone    and its buffer tree, and is timed on the path exact on taps, table and outputs);
                  leaves the taps' direction unchanged while    from eq_error_sign.                           test_invert_mirror; equiv of the edited and the
-                 the level rule flips.                                                                       final netlist in run r15
+                 the level rule flips.                                                                       final netlist in run r15; equiv in run r17
    C2   serious  ASAP7 scan flops have QN only. With the AOI22 The flop holds the complement, so QN is the   four-state simulation of the changed netlist;
                  feeding QN back through one inverter, a clear bit, and an OR2 with the active-high core     invert_error (readback at 0x3 and 0x7, core reset
                  by AND2 leaves the bit at 1 after every       reset drives D to 1.                          alone, register reset alone); equiv in run r15
@@ -107,6 +110,21 @@ test or run that covers it. Test names are runs of the testbench
    C5   serious  The spare check holds every spare to the      The spare check reads the change's record,    spare check on run r15; fault
                  plan, so the changed database, with seven     holds the used spares to it and the others to spares_unrecorded_use
                  spares in use, fails it.                      the plan.
+   D1   serious  A read acknowledged across a lone core reset  ``rdata_core`` has no reset, so an            reset_core parts C and D (reads of ID and STATUS
+                 returned 0: the reset cleared ``rdata_core``  acknowledge that reaches ``clk_reg`` carries  with the core reset 3 ns after ``ack_s1`` takes
+                 while ``ack_s1`` already held the             the read that the core performed.             the acknowledge); fault bridge_rdata_reset
+                 acknowledge, and ``reg_rdata`` loaded the
+                 cleared value.
+   D2   moderate A lone register-port reset cleared the hold   The hold registers have no reset and load     assertion hold_stable in register_bridge;
+                 registers while ``req_s2``, cleared only by   only out of reset, so they never change while reset_reg part D (a write of ERROR_DELAY caught
+                 the core reset, could still start an access,  ``req_s2`` can start an access.               by the reset in the cycle before initialisation
+                 so a write could land on another register                                                   ends is performed with its own data); fault
+                 with part of its data.                                                                      bridge_hold_reset
+   D3   serious  With entry 63 alone fixed, the table took on  Entries 3, 12, 48 and 63 keep nominal levels, inverted part B; test_amplitude_reset_steps,
+                 a scale and a term in the predecessor's       which pins scale, offset and both predecessor test_amplitude_step_corners and
+                 nominal level that the taps made up for, and  terms. TAP_STEP 0 to 6 and LEVEL_STEP 0 to 14 test_amplitude_after_wrong_polarity; fault
+                 the transmit amplitude drifted below          are the allowed steps.                        model_one_reference (0.85 of nominal at
+                 nominal.                                                                                    TAP_STEP 6 and LEVEL_STEP 14)
    ==== ======== ============================================= ============================================= ==================================================
 
 3 Left open

@@ -351,14 +351,18 @@ is held and performed once initialisation has ended, and STATUS bit 0 reads
 1 from then on. Adaptation starts frozen. Software then:
 
 1. writes ERROR_DELAY with the equalizer's error delay;
-2. writes TAP_STEP and LEVEL_STEP;
+2. writes TAP_STEP and LEVEL_STEP for acquisition, or keeps the reset steps
+   (LEVEL_STEP at most TAP_STEP + 4);
 3. where the equalizer gives 1 for a positive error, writes CONTROL with
    INVERT_ERROR set and both freeze bits still set (0x7);
 4. clears FREEZE_TAPS and FREEZE_LEVELS in CONTROL, keeping INVERT_ERROR
    as written (0x4 or 0x0).
 
-INVERT_ERROR is cleared by the core reset and kept by a reset of the
-register port alone, so software writes it again after every core reset.
+Once the taps have converged, software may raise the steps within the
+allowed settings, TAP_STEP 0 to 6 and LEVEL_STEP 0 to 14, for which the
+transmit amplitude stays within 1% of nominal (doc/specification.rst,
+section 8). INVERT_ERROR is cleared by the core reset and kept by a reset of
+the register port alone, so software writes it again after every core reset.
 
 Before a table readback, software sets FREEZE_LEVELS. Before a change of
 ERROR_DELAY in operation, software freezes both kinds of adaptation; the

@@ -79,6 +79,10 @@ ERROR_DELAY takes the whole 32-bit data as an unsigned number and clamps it:
 sets the guard count to 0 (specification, section 4.5). A write returns
 ``reg_rdata`` of 0.
 
+TAP_STEP 0 to 6 and LEVEL_STEP 0 to 14 are the allowed settings in
+operation, for which the transmit amplitude is specified (specification,
+section 8). A larger value is stored and used as written.
+
 Both freeze bits are set by the core reset, and INVERT_ERROR is cleared by
 it. Software sets ERROR_DELAY, the steps and INVERT_ERROR first and then
 clears the freeze bits. The level pipeline and a table
@@ -91,10 +95,8 @@ means a negative error, as above. At 1 the error sign of every phase is
 inverted before the adaptation uses it, for the taps and the table levels
 alike, so an equalizer that gives 1 for a positive error can be served. The
 inversion is applied where the error is captured, so it reaches both the
-tap updates and the level rule from the same error onwards. With the bit at
-0 the block behaves exactly as release 1.2, in which bit 2 of CONTROL was
-not implemented, read as 0 and ignored writes. A read of CONTROL with all
-three bits set returns 0x7.
+tap updates and the level rule from the same error onwards. A read of
+CONTROL with all three bits set returns 0x7.
 
 3 Request and acknowledge
 =========================
@@ -104,7 +106,8 @@ requester drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises
 ``reg_req``, and holds all four until ``reg_ack`` rises. It then lowers
 ``reg_req`` and waits for ``reg_ack`` to fall before the next request.
 ``reg_rdata`` is valid from the rise of ``reg_ack`` and holds until the
-next access completes.
+next access completes. ``clk_reg`` may stop only while ``reg_req`` and
+``reg_ack`` are both low.
 
 The bridge works as follows.
 
@@ -114,8 +117,8 @@ The bridge works as follows.
    Register         Clock      Next value
    ================ ========== ================================================================
    ``req_q``        clk_reg    ``reg_req``
-   hold registers   clk_reg    ``reg_addr``, ``reg_write``, ``reg_wdata`` when ``reg_req`` is 1
-                               and ``req_q`` is 0
+   hold registers   clk_reg    ``reg_addr``, ``reg_write``, ``reg_wdata`` when ``reg_req`` is 1,
+                               ``req_q`` is 0 and the register port is out of reset
    ``req_s1``       clk_core   ``req_q`` (synchronizer first stage)
    ``req_s2``       clk_core   ``req_s1``
    ``busy``         clk_core   1 in the cycle after the access cycle only
@@ -126,6 +129,11 @@ The bridge works as follows.
    ``reg_ack``      clk_reg    ``ack_s2``
    ``reg_rdata``    clk_reg    ``rdata_core`` when ``ack_s2`` is 1 and ``reg_ack`` is 0
    ================ ========== ================================================================
+
+The register-port reset clears ``req_q``, ``ack_s1``, ``ack_s2``, ``reg_ack``
+and ``reg_rdata``, and the core reset clears ``req_s1``, ``req_s2``, ``busy``
+and ``ack_core``. The hold registers and ``rdata_core`` have no reset, so
+neither reset changes a value that the other domain may still take.
 
 The access cycle ``a`` is the first core cycle in which ``req_s2`` is 1,
 ``ack_core`` is 0, no access is in progress, the core is out of reset and
@@ -187,18 +195,26 @@ it is in reset.
    ========================== ==========================================================
    Reset                      Outcome
    ========================== ==========================================================
-   ``rst_core_n`` alone       every core register returns to its reset value; the table
+   ``rst_core_n`` alone       every core register with a reset returns to its reset value; the table
                               is initialised again (64 cycles), taps return to 0, and
                               the freeze bits are set and INVERT_ERROR is cleared.
-                              DAC, ADC and error inputs are ignored. ``reg_ack`` falls within four ``clk_reg`` cycles
-                              if it was high. A request still held is performed once
-                              after initialisation, from the reset state.
-   ``rst_reg_n`` alone        ``req_q``, the hold registers, ``reg_ack`` and
-                              ``reg_rdata`` return to 0. The core sees the request fall.
-                              A write whose request had already reached ``req_s2`` may
-                              or may not be performed; the order is free. The datapath
-                              is not disturbed, and every core register, CONTROL with
-                              INVERT_ERROR included, keeps its value.
+                              DAC, ADC and error inputs are ignored. ``rdata_core``
+                              keeps its value. An access whose acknowledge ``ack_s1``
+                              had taken before the reset cleared ``ack_core`` is
+                              acknowledged with its own read data, and ``reg_ack``
+                              then falls within four ``clk_reg`` cycles. A request
+                              still held when initialisation ends is performed once
+                              after it, from the reset state.
+   ``rst_reg_n`` alone        ``req_q``, ``ack_s1``, ``ack_s2``, ``reg_ack`` and
+                              ``reg_rdata`` return to 0, and the hold registers keep
+                              their value. The core sees the request fall. A request
+                              that ``req_q`` had taken before the ``clk_reg`` edge at
+                              which the reset acts may still be performed, once and
+                              with its own data; a table read performed so drops its
+                              level update. A request still held when the reset ends
+                              is taken as a new request and performed once. The
+                              datapath is not disturbed, and every core register,
+                              CONTROL with INVERT_ERROR included, keeps its value.
    ========================== ==========================================================
 
 The first access after either reset ends is performed normally once the core

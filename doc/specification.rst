@@ -33,7 +33,7 @@ and recorded in runs/.
    ========== ========= ======= ==============================================
    Name       Range     Default Meaning
    ========== ========= ======= ==============================================
-   ``TAPS``   24 to 40  32      Canceller taps shared by the five phases
+   ``TAPS``   24 to 40  26      Canceller taps shared by the five phases
    ========== ========= ======= ==============================================
 
 The number formats below are used throughout. All signed values are two's
@@ -86,10 +86,14 @@ Each of the 64 entries holds a 24-bit level accumulator ``A``. The level is
 ``sat8`` clamps to -128 to +127. After a core reset every entry is written
 with ``A = N(s) << 18``, which gives ``L = N(s)`` and ``code = 4*N(s)``.
 
-Entry 63 (three consecutive symbols 3) is the gain reference. It is never
-adapted, so its level and code stay nominal. Only the product of taps and
-levels reaches the error, so without a fixed entry the taps and levels could
-settle at any common scale.
+Entries 3, 12, 48 and 63 are the level references. Their patterns
+(``x[i]``, ``x[i-1]``, ``x[i-2]``) are 0-0-3, 0-3-0, 3-0-0 and 3-3-3. They
+are never adapted, so their levels and codes stay nominal. Only products of
+taps and levels reach the error, so the taps can make up for a common scale
+of the levels and for parts of them in proportion to the nominal levels of
+the two predecessors. The four patterns give independent values of a
+constant and of the three nominal levels, so the fixed entries pin all of
+these terms. Section 8 gives the levels at which the other entries settle.
 
 3.3 DAC path
 ------------
@@ -133,8 +137,7 @@ Let ``s`` be the sign bit XOR the INVERT_ERROR bit of CONTROL, and
 ``g = +1`` for ``s = 0`` and ``-1`` for ``s = 1``. A positive error means
 that the estimate was too small. INVERT_ERROR serves an equalizer that gives
 1 for a positive error. It is cleared by the core reset and kept by a reset
-of the register port alone. With it at 0 the block is release 1.2's, in
-which CONTROL bit 2 was not implemented.
+of the register port alone.
 
 3.6 Adaptation
 --------------
@@ -159,7 +162,7 @@ takes::
 
 where ``sign(h_0)`` is +1, -1 or 0 from tap 0 in cycle ``m`` of section 4.4,
 the cycle after the error's capture. No level update is made when ``h_0`` is
-zero, for entry 63, or in the cycle whose store read is taken by a table
+zero, for a reference entry (section 3.2), or in the cycle whose store read is taken by a table
 readback. The estimate contains ``h_0`` times the level, so a level must move
 by the error sign times the sign of ``h_0``.
 
@@ -265,7 +268,10 @@ already govern the update of the error captured at edge ``a+1``.
 synchronizer. The core logic is in reset during port cycle ``k`` if
 ``rst_core_n`` was low in any of port cycles ``k-2``, ``k-1`` or ``k``, and
 every reset register takes its reset value at edge ``k+1``. ``rst_core_n``
-must be held low for at least 8 core cycles. ``rst_reg_n`` acts alike in the
+counts as low in port cycle ``k`` if it is low at edge ``k+1``, so a release
+in port cycle ``j`` makes ``j+2`` the first cycle out of reset (``j+3`` for a
+release close to edge ``j+1``). ``rst_core_n`` must be held low for at least
+8 core cycles. ``rst_reg_n`` acts alike in the
 ``clk_reg`` domain.
 
 The output registers and the valid bits of the DAC, ADC and error pipelines
@@ -273,7 +279,11 @@ are reset registers. The outputs are therefore low and zero from edge
 ``k+1``, and nothing captured in a cycle in reset reaches an output or an
 update. The table, the ring, the delayed history and the data registers of
 the pipelines need no reset, because none of them reaches an output or an
-update before it is loaded again. ADC samples are accepted from the first
+update before it is loaded again. The register bridge's hold registers and
+its read data register ``rdata_core`` have no reset either. The other clock
+domain takes them under the request and the acknowledge, and a reset of one
+domain alone must not change a value that the other may still take
+(interface, section 5). ADC samples are accepted from the first
 cycle out of reset, while the table is still being initialised, and are
 cancelled with the reset taps of 0.
 
@@ -609,73 +619,6 @@ margin for the wire that it adds. Worst setup slack at SS on extracted
 parasitics must be at least +15 ps on every path of the functional mode,
 the paths into the reference history included.
 
-7.7 Change 1 in metal
----------------------
-
-Release 1.3 adds INVERT_ERROR (sections 3.5 and 4.4, interface section 2)
-as a metal-only change to release 1.2. The base layers, the placement and
-the pins of 1.2 are kept, and the change uses spare cells only.
-
-The CONTROL register, its write decode, the read multiplexer ahead of the
-bridge's read-data register and the driver of phase_sign were all placed
-between x 30 and 63 um, y 25 and 33 um, beside the table and the delay
-region, and not in the control region at x 277 um, which holds the register
-port's clk_reg logic. The group delay_middle at (56.4, 24.0) lies within
-13 um (x plus y) of each of the cells that the change connects and carries
-the whole change, so no net crosses the block and no repeater is needed.
-
-.. table:: Spare mapping of change 1
-
-   ================ ===================== ==============================================
-   Function         Spare                 Connection
-   ================ ===================== ==============================================
-   register         flop_core_0 (SDFHx1)  holds the complement, so QN is the bit
-   load select      inv_0                 CONTROL write to its complement
-   next value       aoi22_0               complement of (write ? data bit 2 : bit)
-   clear            or2_0                 OR with the active-high core reset, so the
-                                          reset drives D to 1 and QN to 0
-   read select      nand2_0               CONTROL address decode and the bit
-   read data bit 2  and2_0                inverted register read data, ahead of the
-                                          bridge's multiplexer
-   polarity         xor2_0                between the phase_sign driver (NOR3, which
-                                          gives the complement) and its buffer tree
-   ================ ===================== ==============================================
-
-The flop stays on its scan chain and on the ungated column clock. The
-register is therefore loaded every cycle from the AOI22, which selects the
-write data or the held bit, where the RTL register has the CONTROL write as
-its enable.
-
-The layout change is made in four steps on the base's final database:
-
-1. Edit. The spare pins are connected, dont_touch is cleared on the used
-   spares, and the wires of every net that gains or loses a pin are
-   removed. The edited netlist is proved equivalent to the patched RTL
-   before any routing.
-2. Route. In a scratch session read from the edited DEF, fillers are
-   removed and every other net is turned into special wiring of exactly its
-   shapes, which the router keeps as fixed metal. Only the changed nets are
-   routed, on M2 to M5.
-3. Splice. The changed nets' wiring is copied from the scratch DEF into the
-   edited database. The fillers of the final database are never removed, so
-   they stay on their sites.
-4. Timing. Slack through every changed net is reported at SS and FF in both
-   modes, before and after, each on its own database's extraction.
-
-The change reroutes 14 nets: the seven new ones, the tie net of
-delay_middle, the CONTROL write, write data bit 2, one branch of the core
-reset, the CONTROL address decode, the read data term, the bit itself and
-the inverted phase_sign. The last of these lost one M6 segment and two V5
-vias when it was rerouted. The V1 vias of the new wires reach into M1 at the
-pins, so M1 to M6 and V1 to V5 change, and M7 to M9 and V6 to V8 are kept.
-
-With the other nets held as fixed metal, the router reported no violation
-in run r15 but left three corner-spacing violations against them, which
-the sign-off's routing check found. The final database is therefore checked
-again around the change, with every net as regular wiring. A violation of a changed net
-becomes a small routing blockage on its layer, and the route, splice and
-check are repeated, at most four times.
-
 8 Known limitations
 ===================
 
@@ -685,9 +628,24 @@ They are stated here and not changed.
 * The level of an entry is learned while the DAC is driven with the
   predistorted code, so the code rule removes only half of a DAC level error:
   with a level error ``e`` the entry settles at ``L = N + e/2``.
-* Under sign-error adaptation, entry 63 pins the common scale of taps and
-  levels only to within 4 to 8%, depending on LEVEL_STEP, with taps low and
-  levels high. The transmit amplitude stays within 1% of nominal in the
-  closed-loop cases.
+* The error cannot tell the echo path from a linear part of the DAC's
+  response, that is a gain, an offset, or terms in proportion to the nominal
+  levels of the two predecessors. The four reference entries keep their
+  nominal levels, so the table learns only how the DAC departs from the
+  linear response through those four, and the taps take up the rest.
+* With an ideal DAC every adapted level settles at ``N(s)``. The transmit
+  amplitude, the least-squares gain of the DAC output against ``N(s)`` over
+  10,000 cycles, then stays within 1% of nominal for TAP_STEP 0 to 6 and
+  LEVEL_STEP 0 to 14 (interface, section 2). Above these, the jitter of taps
+  and levels carries it past 1% at times. The model checks of
+  model/test_model.py hold the 1% at the reset steps over two million
+  cycles, at the four corners of the allowed steps, and within 50,000 cycles
+  after 20,000 cycles of the wrong error polarity. Their figures for a
+  release are in its run record.
+* During acquisition the taps start from 0, and the levels at first make up
+  for the echo that the taps do not yet cancel. With LEVEL_STEP well above
+  TAP_STEP the amplitude therefore leaves the 1% band until the taps have
+  converged, as model runs at TAP_STEP 0 to 4 and LEVEL_STEP 12 to 15 showed. Software acquires at the reset steps, or with LEVEL_STEP
+  at most TAP_STEP + 4, and raises the steps afterwards.
 * The residual echo settles near 3 ADC LSB RMS in the closed-loop cases. The
   one-unit level resolution sets this floor.

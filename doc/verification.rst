@@ -121,9 +121,12 @@ together finish in under 40 seconds.
                    and gives the activity for power
    reset_core      ``rst_core_n`` alone in mid-traffic at d = 100 with errors still
                    arriving, and during a register access; an access in the first
-                   cycle after initialisation ends
+                   cycle after initialisation ends; reads whose acknowledge has
+                   reached ``clk_reg`` when the reset falls (section 4.2)
    reset_reg       ``rst_reg_n`` alone in mid-traffic and during a register access;
-                   an access in the first cycle after the reset ends
+                   an access in the first cycle after the reset ends; a write
+                   caught by the reset while it waits for initialisation
+                   (section 4.2)
    initialise      table initialisation with traffic present, valid inputs dropping
                    and returning
    delay_limits    adaptation at d = 1 and at d = 100; writes of 0 and 127 read back
@@ -134,10 +137,11 @@ together finish in under 40 seconds.
                    levels not frozen
    saturation      tap and level accumulators driven into saturation
    single_tap      an echo of one tap: tap 0 converges, taps 1 to 4 stay near zero
-   inverted        an inverting echo path: levels converge, transmit amplitude holds
+   inverted        an inverting echo path: levels converge, transmit amplitude holds;
+                   then an ideal DAC at LEVEL_STEP 14 (section 4.3)
    gaps            symbol, ADC and error streams dropping and returning
-   invert_error    change 1 only: INVERT_ERROR with an equalizer of the opposite
-                   convention (section 4.1)
+   invert_error    INVERT_ERROR with an equalizer of the opposite convention
+                   (section 4.1)
    =============== ================================================================
 
 The latency figures are measured at the ports, as the distance from the rise
@@ -150,14 +154,11 @@ counted at the outputs over the longest window of full-rate input traffic
 shifted by the measured latencies. If the core file ends first, the register
 lines left over are not applied.
 
-4.1 Change 1
-------------
+4.1 INVERT_ERROR
+----------------
 
-Change 1 (specification 7.7) is verified on a patched copy of the RTL, the
-model, the case generator and the bench (eco/invert_error/, built by ``make
-eco-src`` in build/echo_dpd_eco/src). The patched model gives the eleven
-cases above byte for byte, and adds the twelfth run invert_error, in which
-the equalizer gives 1 for a positive error throughout. The run has six parts:
+In the run invert_error the equalizer gives 1 for a positive error
+throughout. The run has six parts:
 
 .. table:: Parts of invert_error
 
@@ -184,19 +185,84 @@ the equalizer gives 1 for a positive error throughout. The run has six parts:
         bit-exact to the model
    ==== ==================================================================
 
-On the base RTL the run fails at its register line 26 (CONTROL expected 0x7,
-read 0x3). Model checks test_invert_mirror, test_invert_capture_edge and
-test_invert_resets hold the patched model to section 3.5 and 4.4: inverted
-signs with the bit set give the base's outputs, taps and table exactly, the
-first inverted error is the one captured at edge a+2, and the resets act as
-the interface states.
+On RTL without the bit the run fails at its register line 26 (CONTROL
+expected 0x7, read 0x3). Model checks test_invert_mirror,
+test_invert_capture_edge and test_invert_resets hold the model to
+specification sections 3.5 and 4.4: inverted signs with the bit set give the
+outputs, taps and table of the bit clear with the usual convention exactly,
+the first inverted error is the one captured at edge a+2, and the resets act
+as the interface states.
+
+4.2 Resets across the register bridge
+-------------------------------------
+
+Two parts of reset_core read ID (part C) and STATUS (part D) with the core
+reset falling 3 ns after the ``clk_reg`` edge at which ``ack_s1`` takes the
+acknowledge, and holding for 23 cycles. The model asserts that each read is
+performed once, before the reset, and acknowledged with 0xEC0D1A01 and 0x3.
+Part D of reset_reg raises a write of 7 to ERROR_DELAY while initialisation
+runs after a core reset, and lets the register-port reset act at the
+``clk_reg`` edge in the core cycle before initialisation ends, with
+``req_s2`` still 1. The model asserts that the write is performed in that
+cycle with its own address and data, and a later read of ERROR_DELAY
+returns 7.
+
+A zero-delay simulation cannot show hold registers taken half old and half
+new, so the RTL also asserts (hold_stable, in register_bridge) that the hold
+registers do not change between two core edges while ``req_s2`` is 1 and
+``ack_core`` is 0. Verilator checks it in every run of the bench. Yosys
+reads the RTL without it.
+
+Sign-off plants two faults that restore the earlier bridge
+(tests/faults/bridge_hold_reset.patch, bridge_rdata_reset.patch). With the
+hold registers cleared by the register-port reset, reset_reg fails on
+hold_stable. With ``rdata_core`` cleared by the core reset, reset_core fails
+at register line 604 (``reg_rdata`` expected 0xec0d1a01, read 0).
+
+4.3 Transmit amplitude
+----------------------
+
+The transmit amplitude is the least-squares gain of the DAC output against
+``N(s)``, here with an ideal DAC, the twelve-tap echo 2.5, -1.1, 0.7, 0.45,
+-0.3, 0.2, 0.15, -0.1, 0.08, 0.05, -0.04, 0.03 ADC LSB per level unit, noise
+of 0.4 LSB RMS, no far-end signal, ERROR_DELAY 7 and an equalizer that
+signs the cancelled sample itself. Part B of the run inverted acquires at
+TAP_STEP 6 and LEVEL_STEP 8 for 10,000 cycles and then runs 20,000 cycles at
+LEVEL_STEP 14. The case generator asserts a gain within 1% of nominal and a
+transmit error under 1 level unit RMS in the last 5,000 cycles.
+
+Longer runs are model checks (model/test_model.py), since a case cannot be
+long enough:
+
+.. table:: Model checks of the transmit amplitude
+
+   =================================== ===============================================================
+   Check                               Run and bound
+   =================================== ===============================================================
+   test_amplitude_reset_steps          2,000,000 cycles at TAP_STEP 4 and LEVEL_STEP 8; every window
+                                       of 250,000 cycles after the first within 1%, error under 0.5
+                                       level units RMS
+   test_amplitude_step_corners         acquisition at the reset steps, then 300,000 cycles at each
+                                       corner of the allowed steps (TAP_STEP 0 and 6, LEVEL_STEP 0 and
+                                       14); every window of 10,000 cycles in the last 200,000 within 1%
+   test_amplitude_after_wrong_polarity TAP_STEP 6 and LEVEL_STEP 14 with the equalizer of the opposite
+                                       convention and INVERT_ERROR 0 for 20,000 cycles, then
+                                       INVERT_ERROR set; every window of 10,000 cycles from cycle 70,000
+                                       to 100,000 within 1%
+   =================================== ===============================================================
+
+``make check-model`` prints each check's range of gains. Sign-off plants
+tests/faults/model_one_reference.patch, a model with entry 63 alone fixed,
+and the model checks must then report a gain more than 1% from nominal.
 
 5 Coverage and mutants
 ======================
 
 Coverage and mutants are run by ``signoff run --only coverage,mutants`` on
-every landing. The runs reach the bars of 90% of lines and branches. Three
-mutants survive, and each one changes no output under any legal input:
+every landing. The runs reach the bars of 90% of lines and branches. Of the
+mutants drawn from the RTL of release 1.4, the bench catches all 30 of the
+first draw and 18 of the 20 in control logic. The two that survive change no
+output under any legal input:
 
 .. table:: Surviving mutants
 
@@ -205,13 +271,10 @@ mutants survive, and each one changes no output under any legal input:
    ==================================== ==============================================================
    read clock gate of working copy 2    the macro reads only while ``ren_in`` is high, and ``ren_in``
    and of working copy 4 stuck open     is the same enable, so an open gate only adds clock edges
-   hold registers load on every cycle   the requester holds address and data while ``reg_req`` is
-   of a request, not only on its rise   high, and the core reads the hold registers only in the two
-                                        cycles of its access
    ==================================== ==============================================================
 
-A fourth survivor, a reset synchronizer whose first stage was never cleared,
-was caught once the reset_reg case raised a request in the last cycle of a
+A reset synchronizer whose first stage is never cleared is caught only
+because the reset_reg case raises a request in the last cycle of a
 register-side reset.
 
 6 Own checks
@@ -221,8 +284,6 @@ The sign-off command judges function, logic, timing, layout and the decks.
 The scripts below cover the targets that it does not measure, and ``make
 own-checks`` runs them. Each prints one verdict line, exits 1 on a miss and 2
 when it cannot run. A miss listed in signoff/pending is reported as open.
-``make eco-own-checks`` (``BUILD_DIR=build/echo_dpd_eco``) runs the same
-checks on change 1, whose pending rows are keyed ``echo_dpd_eco/CHECK``.
 
 .. table:: Own checks
 
@@ -260,21 +321,6 @@ name and master, and a spare flop's clock must reach its port through
 buffers alone, with no clock gate or history branch on the way. The check prints the router's own
 figure beside it as a cross-check, with the reason that they differ.
 
-On change 1 the checks read the change's final database, netlist and views,
-and name each file that the change does not rebuild and that they take from
-the base (floorplan report, global-route database, scan chains, synthesized
-netlist). The spare check reads the change's record
-(build/echo_dpd_eco/reports/eco_spares.tsv, written by flow/eco_metal.tcl):
-every spare that it names must have every signal pin on the recorded net,
-and every other spare must still match the plan. A spare that differs from
-the plan without being named, or a record that names a spare, pin or net
-that the database lacks, is a miss, and a missing or unreadable record
-stops the check. The cell count moves the used spares from the spare count
-into the logic count, so both totals stay as in the base, and finds no cell
-added, removed or resized against the base's final database. The change
-reruns no global route, so route usage on the change is the base's figure,
-and the check says so.
-
 Each check was seen to fail once on a deliberate bad input, kept under
 tests/faults/.
 
@@ -301,9 +347,6 @@ tests/faults/.
    spares         every spare of the control region removed           5 groups and every clk_reg spare flop missing,
                   (tests/faults/spares_region_removed.tcl)            control registers 24.9 to 27.0 um from the
                                                                       nearest spare of each kind, exit 1
-   spares         on the change, one more spare input on a logic net, spare_control_south_inv_0 not on its tie net
-                  not named in the record                             and not dont_touch, each ``and the record
-                  (tests/faults/spares_unrecorded_use.tcl)            does not name it``, exit 1
    route_usage    new nets with M4 guides across the five columns,    mean M4 usage 112.6% over the five columns,
                   70% of each row's M4 tracks, tracks unchanged       exit 1
                   (tests/faults/route_usage_crowded_guides.tcl)
@@ -333,14 +376,13 @@ fails it with 11 misses at FF (r10).
 
 Sign-off plants these failing inputs itself on each run as faults
 (signoff/echo_dpd.toml, section faults): cell_count, slvt_share,
-utilization, route_usage, the column clock fault, spares, four_state,
-scan_shift and check-views. Each must turn a passing own check into a miss
+utilization, both route_usage inputs, the column clock fault, spares,
+four_state, scan_shift and check-views. Each must turn a passing own check into a miss
 that prints the stated text. The root clock fault is not registered, since
 the check passes it. The route-usage fault ends on the check's error line
 (the M4 tracks no longer match the router's grid) and not on a usage miss,
 so it shows that the check refuses a database that it cannot count, and
 the lowered limit shows the miss. On the build of r13 sign-off caught all
 nine (318 s), once the SLVT input had been taught to leave the dont_touch
-spare cells alone. The change's configuration (signoff/echo_dpd_eco.toml)
-plants the unrecorded spare and the crowded guides, the second of which
-passes the grid reading and ends on a usage miss.
+spare cells alone. The crowded guides pass the grid reading and end on a
+usage miss.
