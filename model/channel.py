@@ -92,8 +92,9 @@ class Slicer:
 
 class Operation:
     def __init__(self, kind, address, data=0, at_reg_line=None, after_core_line=None, label="",
-                 in_reset=False):
+                 in_reset=False, release_after=0):
         self.kind = kind
+        self.release_after = release_after
         self.in_reset = in_reset
         self.address = address
         self.data = data
@@ -123,6 +124,8 @@ class Requester:
         self.current = None
         self.state = "idle"
         self.reset_lines = reset_lines
+        self.held = None
+        self.hold_left = 0
 
     def ready(self, line, operation):
         if operation.at_reg_line is not None and line < operation.at_reg_line:
@@ -139,6 +142,8 @@ class Requester:
                 self.current.interrupted = True
                 self.done.append(self.current)
                 self.current = None
+                self.state = "idle"
+            if self.state == "holding":
                 self.state = "idle"
 
             # A request raised while the bridge is still in reset
@@ -157,7 +162,18 @@ class Requester:
             self.current.ack_line = line
             self.current.rdata = outputs.rdata
             self.done.append(self.current)
+            self.held = self.current
+            self.hold_left = self.current.release_after
             self.current = None
+            self.state = "holding"
+
+        # A slow requester keeps the request up for release_after more lines
+        if self.state == "holding":
+            if self.hold_left:
+                self.hold_left -= 1
+                operation = self.held
+                return RegInputs(req=1, write=int(operation.kind == "write"),
+                                 address=operation.address, wdata=operation.data)
             self.state = "release"
         if self.state == "release" and not outputs.ack:
             self.state = "idle"

@@ -252,7 +252,9 @@ class EchoDpd:
         self.rdata_core = 0
 
         # register bridge, register side
+        self.taken = 0
         self.req_q = 0
+        self.data_ready = 0
         self.hold_address = 0
         self.hold_write = 0
         self.hold_wdata = 0
@@ -637,23 +639,30 @@ class EchoDpd:
         n = Cycle()
         n.reg_sync1 = 1 if port.rst_reg_n else 0
         n.reg_sync2 = self.reg_sync1 if port.rst_reg_n else 0
+        start = (port.req and not self.taken and not self.req_q and not self.data_ready
+                 and not self.reg_ack and not self.ack_s2)
         if reset:
+            n.taken = 0
             n.req_q = 0
+            n.data_ready = 0
             n.ack_s1 = 0
             n.ack_s2 = 0
             n.reg_ack = 0
-            n.reg_rdata = 0
+            if not self.data_ready:
+                n.reg_rdata = 0
         else:
-            n.req_q = int(port.req)
-            if port.req and not self.req_q:
+            n.taken = int(start)
+            if start:
                 n.hold_address = port.address
                 n.hold_write = int(port.write)
                 n.hold_wdata = port.wdata
+            n.req_q = int(self.taken or (self.req_q and not self.ack_s2))
+            n.data_ready = int(self.req_q and self.ack_s2)
+            n.reg_ack = int(self.data_ready or (self.reg_ack and port.req))
+            if self.req_q and self.ack_s2:
+                n.reg_rdata = self.rdata_core
             n.ack_s1 = self.ack_core
             n.ack_s2 = self.ack_s1
-            n.reg_ack = self.ack_s2
-            if self.ack_s2 and not self.reg_ack:
-                n.reg_rdata = self.rdata_core
         self.__dict__.update(n.__dict__)
 
 

@@ -10,7 +10,7 @@ import random
 import sys
 
 from echo_dpd_model import (PHASES, CORE_HALF_PERIOD_PS, CORE_PERIOD_PS, REG_PERIOD_PS,
-                            REG_FIRST_EDGE_PS, ID_CODE, ID_VERSION,
+                            REG_FIRST_EDGE_PS, ID_CODE, ID_VERSION, TAP_STEP_RESET,
                             ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_TAP_STEP, ADDRESS_LEVEL_STEP,
                             ADDRESS_ERROR_DELAY, ADDRESS_STATUS, ADDRESS_TABLE, ADDRESS_TAP,
                             EchoDpd, run, nominal_word, core_line_time, core_edge_time, reg_edge_time)
@@ -92,8 +92,12 @@ def core_edge_after(time_ps):
 
 
 def access_cycle_of_request(reg_line):
-    """Core cycle in which a request raised in reg_line reaches req_s2."""
-    return core_edge_after(reg_edge_time(reg_line)) + 1
+    """Core cycle in which a request raised in reg_line reaches req_s2.
+
+    The hold registers load at the edge of reg_line and req_q rises at the
+    next one.
+    """
+    return core_edge_after(reg_edge_time(reg_line + 1)) + 1
 
 
 def reg_edge_after(time_ps):
@@ -263,7 +267,7 @@ def case_workload():
 
 
 def case_reset_core():
-    case = Case("reset_core", 8500, seed=12)
+    case = Case("reset_core", 9000, seed=12)
     plan = case.plan
     case.setup(100, 7, 11)
 
@@ -290,31 +294,38 @@ def case_reset_core():
     ]
     case.setup(100, 7, 11)
 
-    # C and D: a read whose acknowledge ack_s1 has caught when the core
-    # reset falls, 3 ns after that clk_reg edge
+    # C, D and E: a read whose acknowledge ack_s1 has caught when the core
+    # reset falls, 3 ns after that clk_reg edge. In E the requester keeps
+    # reg_req up for 8 lines after it sees reg_ack, past the end of
+    # initialisation, and reads TAP_STEP next.
     caught = []
-    for label, address, request in (("ID across reset", ADDRESS_ID, 600),
-                                    ("STATUS across reset", ADDRESS_STATUS, 680)):
+    for label, address, request, release_after in (("ID across reset", ADDRESS_ID, 600, 0),
+                                                   ("STATUS across reset", ADDRESS_STATUS, 650, 0),
+                                                   ("ID, slow release", ADDRESS_ID, 700, 8)):
         access = access_cycle_of_request(request)
         caught_edge = reg_edge_after(core_edge_time(access + 2))
         reset = core_line_after(reg_edge_time(caught_edge) + 3000)
         plan.core_reset |= line_range(reset, 23)
-        plan.operations += [read(address, at_reg_line=request, label=label)]
+        plan.operations += [read(address, at_reg_line=request, label=label,
+                                 release_after=release_after)]
         caught.append((label, address, access, reset))
+    plan.operations += [read(ADDRESS_TAP_STEP, label="after slow release")]
     case.run()
 
     model = case.model
     for label, address, access, reset in caught:
         performed = [cycle for cycle, where, write_flag, _ in model.accesses
-                     if where == address and not write_flag and cycle > access - 100]
+                     if where == address and not write_flag and access - 100 < cycle < access + 500]
         assert performed == [access], (label, performed, access)
         assert case.operation(label).ack_line is not None
     case.expect_read("ID across reset", ID_CODE << 16 | case.taps << 8 | ID_VERSION)
     case.expect_read("STATUS across reset", 3)
+    case.expect_read("ID, slow release", ID_CODE << 16 | case.taps << 8 | ID_VERSION)
+    case.expect_read("after slow release", TAP_STEP_RESET)
     held = [cycle for cycle, address, write_flag, _ in model.accesses
             if address == ADDRESS_CONTROL and write_flag]
     assert access_a in held, "held write not performed before the reset"
-    assert len(model.init_end_cycles) == 5
+    assert len(model.init_end_cycles) == 6
     assert model.init_end_cycles[1] in held, "held write not performed when initialisation ended"
     read_cycles = [cycle for cycle, address, write_flag, _ in model.accesses
                    if address == ADDRESS_CONTROL and not write_flag]

@@ -22,7 +22,10 @@ module register_bridge (
   input  logic [31:0] read_data
 );
 
+  logic        start;
+  logic        taken;
   logic        req_q;
+  logic        data_ready;
   logic        req_s2;
   logic        busy;
   logic        ack_core;
@@ -34,12 +37,39 @@ module register_bridge (
   // Requester side (clk_reg)
   // ------------------------------------------------------------------
 
+  // A request is taken only once the acknowledge of the previous one has
+  // left the synchronizer, so a late acknowledge from the core cannot
+  // answer it.
+  assign start = reg_req & ~taken & ~req_q & ~data_ready & ~reg_ack & ~ack_s2;
+
+  // Hold registers load one edge before req_q rises, and reg_rdata one
+  // edge before reg_ack rises. A reset arriving at an edge, which some
+  // flops may see and others not, is then seen by all of them at the next
+  // edge, before a partial load can be requested or acknowledged.
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n) begin
-      req_q <= 1'b0;
+      taken      <= 1'b0;
+      req_q      <= 1'b0;
+      data_ready <= 1'b0;
+      reg_ack    <= 1'b0;
     end
     else begin
-      req_q <= reg_req;
+      taken      <= start;
+      req_q      <= taken | (req_q & ~ack_s2);
+      data_ready <= req_q & ack_s2;
+      reg_ack    <= data_ready | (reg_ack & reg_req);
+    end
+  end
+
+  // The reset leaves reg_rdata alone at an edge where reg_ack may rise
+  always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      if (!data_ready) begin
+        reg_rdata <= '0;
+      end
+    end
+    else if (req_q && ack_s2) begin
+      reg_rdata <= rdata_core;
     end
   end
 
@@ -47,7 +77,7 @@ module register_bridge (
   // because the core side can still take an access from them until it
   // sees req_q fall.
   always_ff @(posedge clk_reg) begin
-    if (rst_reg_n && reg_req && !req_q) begin
+    if (rst_reg_n && start) begin
       access_write   <= reg_write;
       access_address <= reg_addr;
       access_data    <= reg_wdata;
@@ -60,20 +90,6 @@ module register_bridge (
     .data_in  (ack_core),
     .data_out (ack_s2)
   );
-
-  // Acknowledge and read data load together, one stage after the synchronizer
-  always_ff @(posedge clk_reg) begin
-    if (!rst_reg_n) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end
-    else begin
-      reg_ack <= ack_s2;
-      if (ack_s2 && !reg_ack) begin
-        reg_rdata <= rdata_core;
-      end
-    end
-  end
 
   // ------------------------------------------------------------------
   // Core side (clk_core)

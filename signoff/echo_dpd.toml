@@ -66,7 +66,7 @@ reason = "request and acknowledge of the four-phase register handshake, each thr
 [[crossing]]
 scheme = "qualified"
 from   = ["register_bridge.access_address", "register_bridge.access_write", "register_bridge.access_data"]
-reason = "hold registers of the register port, loaded only out of register-port reset at the clk_reg edge where req_q rises, after req_q has been low for at least one clk_reg cycle, and cleared by no reset; the core reads them only from the access cycle, which follows from the synchronized request, and they hold until the next request after the core has seen req_q fall"
+reason = "hold registers of the register port, loaded only out of register-port reset one clk_reg edge before req_q rises, and only once the acknowledge of the previous request has left the synchronizer, and cleared by no reset; the core reads them only from the access cycle, which follows from the synchronized request, and they hold until the next request, which starts only after the core has seen req_q fall"
 
 [[crossing]]
 scheme = "qualified"
