@@ -13,7 +13,8 @@ of release 1.2, and rows C1 to C5 from a reading of the plan for
 INVERT_ERROR as a metal-only change of release 1.3 (runs/r15_change.rst).
 Rows C2, C3 and C5 concern that metal change alone, since the bit is now in
 the RTL. Rows D1 to D3 come from simulation of release 1.3 at its ports
-against a model written from the documents. The specification in
+against a model written from the documents, and rows D4 and D5 from a probe
+of the mended bridge with reset skew and slow requesters. The specification in
 doc/specification.rst and doc/interface.rst carries every fix below, and no
 requirement was eased.
 
@@ -125,6 +126,16 @@ test or run that covers it. Test names are runs of the testbench
                  nominal level that the taps made up for, and  terms. TAP_STEP 0 to 6 and LEVEL_STEP 0 to 14 test_amplitude_after_wrong_polarity; fault
                  the transmit amplitude drifted below          are the allowed steps.                        model_one_reference (0.85 of nominal at
                  nominal.                                                                                    TAP_STEP 6 and LEVEL_STEP 14)
+   D4   moderate A reset arriving at the ``clk_reg`` edge that The hold registers load one edge before       not covered by a test: a zero-delay simulation
+                 loads the hold registers, seen by some flops  ``req_q`` rises, and ``reg_rdata`` one edge   cannot show flops that see one edge differently
+                 and not by others, raised ``req_q`` with a    before ``reg_ack`` rises, so every flop sees
+                 partial load; at the edge where ``reg_ack``   the reset before either.
+                 rose it cleared ``reg_rdata``.
+   D5   moderate After a lone core reset a read acknowledged   ``req_q`` falls as the acknowledge arrives,   reset_core part E (ID read held 8 cycles past
+                 before it, whose request was still held when  ``reg_ack`` holds until ``reg_req`` falls,    its acknowledge, then TAP_STEP read back)
+                 initialisation ended, was performed again,    and a request is taken only once the last
+                 and its second acknowledge could answer the   acknowledge has left the synchronizer.
+                 next request.
    ==== ======== ============================================= ============================================= ==================================================
 
 3 Left open

@@ -109,16 +109,20 @@ requester drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises
 next access completes. ``clk_reg`` may stop only while ``reg_req`` and
 ``reg_ack`` are both low.
 
-The bridge works as follows.
+The bridge works as follows. On the requester side a request is taken when
+``reg_req`` is 1 and the bridge is idle (``taken``, ``req_q``,
+``data_ready`` and ``reg_ack`` all 0) with ``ack_s2`` at 0, so the
+acknowledge of the previous request has left the synchronizer.
 
 .. table:: Bridge registers
 
    ================ ========== ================================================================
    Register         Clock      Next value
    ================ ========== ================================================================
-   ``req_q``        clk_reg    ``reg_req``
-   hold registers   clk_reg    ``reg_addr``, ``reg_write``, ``reg_wdata`` when ``reg_req`` is 1,
-                               ``req_q`` is 0 and the register port is out of reset
+   hold registers   clk_reg    ``reg_addr``, ``reg_write``, ``reg_wdata`` when a request is
+                               taken and the register port is out of reset
+   ``taken``        clk_reg    1 when a request is taken
+   ``req_q``        clk_reg    ``taken``, or ``req_q`` and not ``ack_s2``
    ``req_s1``       clk_core   ``req_q`` (synchronizer first stage)
    ``req_s2``       clk_core   ``req_s1``
    ``busy``         clk_core   1 in the cycle after the access cycle only
@@ -126,14 +130,20 @@ The bridge works as follows.
    ``rdata_core``   clk_core   read data, loaded when ``busy`` is 1
    ``ack_s1``       clk_reg    ``ack_core`` (synchronizer first stage)
    ``ack_s2``       clk_reg    ``ack_s1``
-   ``reg_ack``      clk_reg    ``ack_s2``
-   ``reg_rdata``    clk_reg    ``rdata_core`` when ``ack_s2`` is 1 and ``reg_ack`` is 0
+   ``data_ready``   clk_reg    ``req_q`` and ``ack_s2``
+   ``reg_rdata``    clk_reg    ``rdata_core`` when ``req_q`` and ``ack_s2`` are 1
+   ``reg_ack``      clk_reg    ``data_ready``, or ``reg_ack`` and ``reg_req``
    ================ ========== ================================================================
 
-The register-port reset clears ``req_q``, ``ack_s1``, ``ack_s2``, ``reg_ack``
-and ``reg_rdata``, and the core reset clears ``req_s1``, ``req_s2``, ``busy``
-and ``ack_core``. The hold registers and ``rdata_core`` have no reset, so
-neither reset changes a value that the other domain may still take.
+The register-port reset clears ``taken``, ``req_q``, ``data_ready``,
+``ack_s1``, ``ack_s2`` and ``reg_ack`` at every edge, and ``reg_rdata`` at
+every edge at which ``data_ready`` is 0. The core reset clears
+``req_s1``, ``req_s2``, ``busy`` and ``ack_core``. The hold registers and
+``rdata_core`` have no reset, so neither reset changes a value that the
+other domain may still take. Each step on the requester side follows the
+one before by a ``clk_reg`` edge, so a reset that arrives at an edge, which
+some flops may see and others not, is seen by all of them at the next edge,
+before a partial load is requested or acknowledged.
 
 The access cycle ``a`` is the first core cycle in which ``req_s2`` is 1,
 ``ack_core`` is 0, no access is in progress, the core is out of reset and
@@ -195,26 +205,27 @@ it is in reset.
    ========================== ==========================================================
    Reset                      Outcome
    ========================== ==========================================================
-   ``rst_core_n`` alone       every core register with a reset returns to its reset value; the table
-                              is initialised again (64 cycles), taps return to 0, and
-                              the freeze bits are set and INVERT_ERROR is cleared.
-                              DAC, ADC and error inputs are ignored. ``rdata_core``
-                              keeps its value. An access whose acknowledge ``ack_s1``
-                              had taken before the reset cleared ``ack_core`` is
-                              acknowledged with its own read data, and ``reg_ack``
-                              then falls within four ``clk_reg`` cycles. A request
-                              still held when initialisation ends is performed once
-                              after it, from the reset state.
-   ``rst_reg_n`` alone        ``req_q``, ``ack_s1``, ``ack_s2``, ``reg_ack`` and
-                              ``reg_rdata`` return to 0, and the hold registers keep
-                              their value. The core sees the request fall. A request
-                              that ``req_q`` had taken before the ``clk_reg`` edge at
-                              which the reset acts may still be performed, once and
-                              with its own data; a table read performed so drops its
-                              level update. A request still held when the reset ends
-                              is taken as a new request and performed once. The
-                              datapath is not disturbed, and every core register,
-                              CONTROL with INVERT_ERROR included, keeps its value.
+   ``rst_core_n`` alone       every core register with a reset returns to its reset
+                              value; the table is initialised again (64 cycles), taps
+                              return to 0, and the freeze bits are set and
+                              INVERT_ERROR is cleared. DAC, ADC and error inputs are
+                              ignored. ``rdata_core`` keeps its value. An access whose
+                              acknowledge ``ack_s1`` had taken before the reset cleared
+                              ``ack_core`` completes with its own read data and is not
+                              performed again. A request not acknowledged so and still
+                              held when initialisation ends is performed once after
+                              it, from the reset state.
+   ``rst_reg_n`` alone        ``taken``, ``req_q``, ``data_ready``, ``ack_s1``,
+                              ``ack_s2``, ``reg_ack`` and ``reg_rdata`` return to 0,
+                              and the hold registers keep their value. The core sees
+                              the request fall. A request that ``req_q`` had taken
+                              before the ``clk_reg`` edge at which the reset acts may
+                              still be performed, once and with its own data; a table
+                              read performed so drops its level update. A request
+                              still held when the reset ends is taken as a new request
+                              and performed once. The datapath is not disturbed, and
+                              every core register, CONTROL with INVERT_ERROR included,
+                              keeps its value.
    ========================== ==========================================================
 
 The first access after either reset ends is performed normally once the core

@@ -200,6 +200,10 @@ Two parts of reset_core read ID (part C) and STATUS (part D) with the core
 reset falling 3 ns after the ``clk_reg`` edge at which ``ack_s1`` takes the
 acknowledge, and holding for 23 cycles. The model asserts that each read is
 performed once, before the reset, and acknowledged with 0xEC0D1A01 and 0x3.
+In part E the requester reads ID the same way but keeps ``reg_req`` up for
+8 ``clk_reg`` cycles after it sees ``reg_ack``, past the end of
+initialisation, and then reads TAP_STEP. The model asserts that the ID read
+is performed once and that TAP_STEP returns its own value, 4.
 Part D of reset_reg raises a write of 7 to ERROR_DELAY while initialisation
 runs after a core reset, and lets the register-port reset act at the
 ``clk_reg`` edge in the core cycle before initialisation ends, with
@@ -213,11 +217,20 @@ registers do not change between two core edges while ``req_s2`` is 1 and
 ``ack_core`` is 0. Verilator checks it in every run of the bench. Yosys
 reads the RTL without it.
 
-Sign-off plants two faults that restore the earlier bridge
+Part E fails on a bridge whose ``reg_ack`` follows ``ack_s2`` and whose
+``req_q`` follows ``reg_req``: the model of that bridge performs the read
+twice. Sign-off plants two faults that restore parts of the earlier bridge
 (tests/faults/bridge_hold_reset.patch, bridge_rdata_reset.patch). With the
 hold registers cleared by the register-port reset, reset_reg fails on
 hold_stable. With ``rdata_core`` cleared by the core reset, reset_core fails
-at register line 604 (``reg_rdata`` expected 0xec0d1a01, read 0).
+at register line 605 (``reg_rdata`` expected 0xec0d1a01, read 0).
+
+A reset that arrives at a ``clk_reg`` edge, seen by some flops and not by
+others, cannot be shown in a zero-delay simulation either. The requester
+side therefore loads the hold registers one edge before ``req_q`` rises and
+``reg_rdata`` one edge before ``reg_ack`` rises, so that every flop sees the
+reset before a partial load is requested or acknowledged. No test of the
+project covers this.
 
 4.3 Transmit amplitude
 ----------------------
