@@ -2,25 +2,26 @@
 echo_dpd release notes
 ======================
 
-1 Release 1.3, change 1 on release 1.2
+2 Release 1.3, change 1 on release 1.2
 ======================================
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.3 is release 1.2 with change 1, INVERT_ERROR in CONTROL bit 2
-(doc/interface.rst, sections 2, 3 and 5; specification sections 3.5, 4.4
-and 7.7), made in metal alone on release 1.2's final database. The base
+(doc/interface.rst, sections 2, 3 and 5; specification sections 3.5 and
+4.4, and section 7.7 at tag v1.3), made in metal alone on release 1.2's
+final database. Its configuration, patches and views are kept at tag v1.3. The base
 layers, placement, pins and outline of 1.2 are kept, and seven spare cells
 of group delay_middle carry the change. While INVERT_ERROR is 0 the block
 behaves exactly as release 1.2, apart from CONTROL bit 2, which now reads
 back what was written. The views are built by ``make eco-views`` from the
 change's final database of run r15 (runs/r15_change.rst).
 
-1.2 Contents
+2.2 Contents
 ------------
 
-The release consists of the same eight views as 1.0 (section 4.2), built
+The release consists of the same eight views as 1.0 (section 5.2), built
 from the change's database. The abstract LEF is byte for byte release 1.2's
 handoff/echo_dpd.lef. The Liberty models and the SDC files are renewed in
 handoff/invert_error/. The SDC files did not come out equal to release
@@ -28,7 +29,7 @@ handoff/invert_error/. The SDC files did not come out equal to release
 budgets, moved by 0.08 to 0.13 ps, because the rerouted nets couple to the
 clock wiring. The GDS, the netlist and the SPEF are renewed.
 
-1.3 Results
+2.3 Results
 -----------
 
 The table below holds the specification's targets against the sign-off
@@ -59,7 +60,7 @@ Global-route usage is release 1.2's (41.6% on M2), since the change reruns
 no global route. The change costs 40.7 ps on the paths from
 ``eq_error_sign`` into the taps, which are now the block's worst at SS.
 
-1.4 Release run
+2.4 Release run
 ---------------
 
 Run r15 built the change on release 1.2's database, copied from run r14,
@@ -71,7 +72,7 @@ change only documents, with build/ empty at 12 threads. It built release
 configurations with every own check passing (runs/r16_release.rst). Its
 netlist, LEF, Liberty models and SDC files of the change have the
 checksums of r15 below, and those of the base the checksums of r13
-(section 2.4).
+(section 3.4).
 
 The views of r15 have the checksums below. The GDS and the SPEF carry the
 time at which they were written, so their checksums differ from one build
@@ -92,18 +93,18 @@ to the next.
    ``echo_dpd_shift.sdc`` 3c4d48eb2130f1eb5081bebab8ad488ccb598418c22029b078e0faabdb2fe2d6
    ====================== ==================================================================
 
-1.5 Open items
+2.5 Open items
 --------------
 
 signoff/pending holds no item. The register files have typical-only timing
-views and no layout, as in release 1.2 (section 2.6). Release 1.2's views
+views and no layout, as in release 1.2 (section 3.6). Release 1.2's views
 stay buildable: ``make views`` builds them from the base's database, and
 its configuration holds them to handoff/.
 
-2 Release 1.2, built from commit 4e83065
+3 Release 1.2, built from commit 4e83065
 ========================================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 is built from commit 4e83065 of this repository, the commit of
@@ -117,14 +118,14 @@ changes. The RTL, the outline, the pins, the grid and the unfenced
 placement are those of 1.1. The views are built by ``make views`` from the
 final database of run r13 (runs/r13_base.rst).
 
-2.2 Contents
+3.2 Contents
 ------------
 
-The release consists of the same eight views as 1.0 (section 4.2), built
+The release consists of the same eight views as 1.0 (section 5.2), built
 from r13. The LEF is unchanged, since the spares add no pin. The Liberty
 models and the SDC files are new, and handoff/ holds them.
 
-2.3 Results
+3.3 Results
 -----------
 
 The table below holds the specification's targets against the figures of
@@ -157,7 +158,7 @@ run r13, on extracted parasitics.
 The netlist's bit-exactness to the model rests on sign-off's gatesim, equiv
 and rtl, which all pass in r13.
 
-2.4 Release run
+3.4 Release run
 ---------------
 
 Run r13 built the views of 1.2. ``make signoff`` ran from a clean checkout
@@ -187,7 +188,7 @@ to the next.
    ``echo_dpd_shift.sdc`` e442784dcb61d9f18a85ceb24400c555ad528e4b7b2603087a7892e0482dd6ef
    ====================== ==================================================================
 
-2.5 Spare cells
+3.5 Spare cells
 ---------------
 
 The spares stand in 50 groups of ten gates (two INVx1, BUFx2, NAND2x1,
@@ -197,9 +198,9 @@ inputs. Their names are spare_GROUP_KIND_N, and flow/spare_plan.tcl lists
 the groups with their places. Spare flops are on the scan chains and on
 the ungated clock buffers, so a flop taken into use is already testable.
 ``make eco-metal`` reconnects spares on a routed database (its first trial
-was not completed, section 2.6).
+was not completed, section 3.6).
 
-2.6 Open items
+3.6 Open items
 --------------
 
 signoff/pending holds no item. The metal-only ECO stage has not yet
@@ -209,7 +210,7 @@ section 8). The register files (fakeregfile) have typical-only timing views
 and no layout, so the paths and the power that involve them are estimates,
 and the GDS holds their abstracts only (doc/integration.rst, section 10).
 
-2.7 Verdict at the release commit
+3.7 Verdict at the release commit
 ---------------------------------
 
 ``make signoff`` at commit 4e83065, on the build of r13, found every stage
@@ -238,10 +239,10 @@ checksums above (GDS and SPEF aside), and ended as follows
 The run took 8,679 s (2 h 25 min) of wall time, with scratch runs and
 continuous integration sharing the machine.
 
-3 Release 1.1, commit 048dc7c
+4 Release 1.1, commit 048dc7c
 =============================
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 is commit 048dc7c of this repository. The annotated tag v1.1
@@ -256,14 +257,14 @@ limit, and timing models that carry the slew of the block's clock ports,
 which the integrator's check now passes. The RTL, the outline, the pins
 and the grid are those of 1.0.
 
-3.2 Contents
+4.2 Contents
 ------------
 
-The release consists of the same eight views as 1.0 (section 4.2), built
+The release consists of the same eight views as 1.0 (section 5.2), built
 from r10. The LEF is unchanged. The Liberty models and the SDC files are
 new, and handoff/ holds them.
 
-3.3 Results
+4.3 Results
 -----------
 
 The table below holds the specification's targets against the figures of
@@ -293,7 +294,7 @@ run r10, on extracted parasitics.
 The netlist's bit-exactness to the model rests on sign-off's gatesim, equiv
 and rtl, which all pass in r10.
 
-3.4 Release run
+4.4 Release run
 ---------------
 
 Run r10 built the views of 1.1. ``make signoff`` ran from a clean checkout
@@ -305,7 +306,7 @@ sign-off failed only the rebuilt check, because handoff/ still held the
 views of 1.0. ``make handoff`` and ``signoff run --record`` on that build
 gave the committed views and runs/signoff.csv, in commit 445f0a8, and
 ``make signoff`` at that commit, on the same build, reran sign-off and the
-own checks alone (section 3.6). The commits after 445f0a8 change only
+own checks alone (section 4.6). The commits after 445f0a8 change only
 documents. The release run r11, ``make signoff`` from a clean checkout of
 445f0a8 with build/ empty at 12 threads, took 1 h 51 min and repeated
 r10 (runs/r11_release.rst).
@@ -329,7 +330,7 @@ to the next.
    ``echo_dpd_shift.sdc`` 3a1c9536d672881ac56875537f990052b1865dfe5a11dfc8977e57a26075f046
    ====================== ==================================================================
 
-3.5 Open items
+4.5 Open items
 --------------
 
 signoff/pending holds no item. The setup margin at SS is 6.0 ps, against
@@ -338,7 +339,7 @@ views and no layout, so the paths and the power that involve them are
 estimates, and the GDS holds their abstracts only (doc/integration.rst,
 section 10).
 
-3.6 Verdict at the release commit
+4.6 Verdict at the release commit
 ---------------------------------
 
 ``make signoff`` at commit 445f0a8, on the build of r10, took 986 s and
@@ -353,10 +354,10 @@ ended as follows:
 3.62 ps of the block, and ``signoff run signoff/echo_dpd.toml --release``
 on the same build ended in ``SIGNOFF PASS`` (29 checks).
 
-4 Release 1.0, commit 730c5a6
+5 Release 1.0, commit 730c5a6
 =============================
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 is commit 730c5a6 of this repository. The annotated tag v1.0
@@ -365,10 +366,10 @@ from a clone. The release hands echo_dpd to chip integration: the echo
 canceller and transmit-DAC predistorter of one port, hardened flat on ASAP7
 at 1.125 GHz. Its views are built by ``make views`` from the final database
 of run r07, and the release run repeats that build from a clean checkout
-(section 4.4).
+(section 5.4).
 doc/integration.rst describes how the views are used.
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release consists of the views below, from build/echo_dpd/views. The
@@ -390,7 +391,7 @@ holds them equal to a fresh build.
    ``echo_dpd_ff.lib``        yes            timing model at FF, functional mode
    ========================== ============== ==========================================
 
-4.3 Results
+5.3 Results
 -----------
 
 The table below holds the specification's targets against the figures of
@@ -421,7 +422,7 @@ The netlist's bit-exactness to the model rests on sign-off's gatesim (every
 bench run with the model's vectors, on the synthesized and final netlists,
 from random and all-ones starts), equiv and rtl, which all pass in r07.
 
-4.4 Release run
+5.4 Release run
 ---------------
 
 ``make signoff`` ran once from a clean checkout of commit be1e5ce with
@@ -454,7 +455,7 @@ their checksums differ from one build to the next.
    ``echo_dpd_shift.sdc`` 279982d6a337a4202e4f50e90c6eccfb68b7bb5c8aa2286d3a960ed765b74ce1
    ====================== ==================================================================
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The block is not signed off as a whole. Sign-off passes, and two of the
