@@ -102,7 +102,9 @@ The register word is 88 bits (22 hex digits).
    ========= ========================== ===========
 
 The check bit is clear only where the outputs are not yet defined: before
-each domain's first reset has acted.
+each domain's first reset has acted, and in the register file also in the
+line after it, since ``reg_rdata`` is cleared by the second edge of the
+reset at the latest (doc/interface.rst, section 3).
 
 4 Cases
 =======

@@ -76,7 +76,7 @@ def write_vectors(directory, name, core_record, reg_record):
         vectors.write(HEADER + "\n")
         for line, (inputs, outputs) in enumerate(reg_record):
             last = line == len(reg_record) - 1
-            vectors.write(reg_word(inputs, outputs, int(line > reg_reset), int(last)) + "\n")
+            vectors.write(reg_word(inputs, outputs, int(line > reg_reset + 1), int(last)) + "\n")
 
 
 # ------------------------------------------------------------------

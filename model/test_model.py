@@ -259,8 +259,9 @@ def test_unknown_start():
             scramble(dut, generator)
         loop = ClosedLoop(dut, plan, EchoPath([768, 300]), seed=3)
         core, reg = model.run(dut, plan.core_lines, loop.core_source, loop.reg_source)
+        # reg_rdata is cleared by the second edge of the reset at the latest
         records.append(([vars(outputs) for _, outputs in core[1:]],
-                        [vars(outputs) for _, outputs in reg[1:]]))
+                        [vars(outputs) for _, outputs in reg[2:]]))
     assert records[0] == records[1] == records[2], "outputs depend on the state before reset"
 
 
