@@ -204,12 +204,13 @@ proc design_files {kind} {
     return $paths
 }
 
-# Icarus runs
+# Icarus runs. Icarus cannot compile the RTL's concurrent assertion, which
+# the Verilator bench checks, so assertions are left out here.
 proc icarus {name top files {plusargs {}} {seconds 3600}} {
     set log [file join $::work_dir $name.log]
     set image [file join $::work_dir $name.vvp]
     file delete -force $image
-    set status [catch {exec timeout $seconds iverilog -g2012 -s $top -o $image {*}$files >& $log} message]
+    set status [catch {exec timeout $seconds iverilog -g2012 -gno-assertions -s $top -o $image {*}$files >& $log} message]
     if {$status || ![file exists $image]} {
         set first [lindex [regexp -all -inline -line {^.*error.*$} [read_text $log]] 0]
         cannot_run "iverilog failed on $name ($first), see $log"
