@@ -2,6 +2,106 @@
 echo_dpd release notes
 ======================
 
+1 Release 1.4, a new layout
+===========================
+
+1.1 Release
+-----------
+
+Release 1.4 mends three defects of release 1.3 and carries INVERT_ERROR
+(CONTROL bit 2) in the RTL, so it is a new layout with the same outline,
+pins and register map. A read acknowledged across a lone core reset now
+returns the value that the core read, since ``rdata_core`` has no reset. A
+lone register-port reset no longer changes the hold registers while the
+core can still take an access from them, and the requester side of the
+bridge steps one ``clk_reg`` edge at a time, so that a reset arriving at an
+edge cannot start or acknowledge a partial load, and a request held after
+its acknowledge across a core reset is not performed again
+(doc/interface.rst, sections 3 and 5). Table entries 3, 12, 48 and 63 keep
+their nominal levels, so the transmit amplitude with an ideal DAC stays
+within 1% of nominal for the allowed steps, TAP_STEP 0 to 6 and LEVEL_STEP
+0 to 14 (specification, sections 3.2 and 8; interface, section 2).
+
+Register accesses take two ``clk_reg`` cycles longer than in release 1.3,
+one before the request reaches the core and one before ``reg_ack`` rises.
+``reg_ack`` now falls one ``clk_reg`` edge after ``reg_req`` falls, and the
+next request is taken once the core's acknowledge has left the
+synchronizer. Software that writes TAP_STEP above 6 or LEVEL_STEP above 14
+for operation must lower them once the taps have converged.
+
+1.2 Contents
+------------
+
+The release consists of the same eight views as 1.0 (section 5.2), built by
+``make views`` from the final database of run r18 (runs/r18_layout.rst).
+The LEF, both Liberty models and both SDC files are renewed in handoff/.
+
+.. table:: Checksums of the r18 views of release 1.4 (sha256)
+
+   ====================== ==================================================================
+   File                   sha256
+   ====================== ==================================================================
+   ``echo_dpd.gds``       5c7f9a30fdf9f4fd29e48cc77426b8aeefea72d3c15acb0698c98db317931280
+   ``echo_dpd.v``         0f736f5ad989c63eff02331bce1f7b16f2b21903caa377599377dbece4271e48
+   ``echo_dpd.spef``      0672d29733e4a5f764bdcd165f10b24440ea82237dca9a5b1721417db139061f
+   ``echo_dpd.lef``       13c5a2511bc8db0b6d688e7e2be83197fc5b14e79d6a982a8a167d6741e461ce
+   ``echo_dpd_ss.lib``    8b56d2add61591a8fa974e136d76c02abe83bfb10f3de25fdf165af888d1e1de
+   ``echo_dpd_ff.lib``    0fb9e18996410b0e6f4f404a6b5d0816461d77d73ff15e57d2956e2ad47fde41
+   ``echo_dpd_func.sdc``  c7d452ce5cf88ac1d6ec64cbba38b6fa208e83926ee80881d7d9f61d021cc437
+   ``echo_dpd_shift.sdc`` 63ca8afba024876697524a7ba7a43937a189f076fd4d4e5713d4e20df1781634
+   ====================== ==================================================================
+
+The GDS and the SPEF carry the time at which they were written, so their
+checksums differ from one build to the next.
+
+1.3 Results
+-----------
+
+The table below holds the specification's targets against the sign-off
+figures of run r18, on extracted parasitics.
+
+.. table:: Targets and results of release 1.4
+
+   ====================================== ============================== ==============================
+   Target                                 Specification                  r18
+   ====================================== ============================== ==============================
+   Core clock at SS, 0.63 V, 100 C        0.8889 ns, no setup violation  +25.4 ps worst setup slack
+   Hold at SS, TT and FF, both modes      no violation                   +14.7 ps worst (FF)
+   Size                                   about 50,000 cells             50,412 logic cells, 555 spares
+   SLVT share                             at most 35% of cells           0.7%
+   Static IR drop                         at most 3% per rail            1.90% VDD, 1.59% VSS
+   Symbol to DAC code                     at most 5 cycles               4 cycles
+   ADC sample to cancelled sample         at most 4 cycles               4 cycles
+   Clock skew outside the reference       at most 44.4 ps                34.8 ps at SS, 30.8 ps at FF
+   history
+   Views against the block                within 8 ps                    within 3.52 ps
+   (``make check-views``)
+   Transmit amplitude, ideal DAC          within 1% of nominal           0.9978 to 0.9984 at the reset
+                                                                         steps over 2,000,000 cycles
+   ====================================== ============================== ==============================
+
+The setup margin of +15 ps that the base keeps for metal-only changes
+(specification, section 7.6) is held.
+
+1.4 Release run
+---------------
+
+Run r18 built commit bec9f43 from a clean checkout with build/ empty at 12
+threads, and ``signoff run signoff/echo_dpd.toml --record`` on that build
+gave ``SIGNOFF PASS`` (30 checks) with the views committed, and the record
+committed as dd98cb5. The commits after bec9f43 change the model, the
+vectors, the own-check scripts and documents, and none of the RTL, the
+constraints or the flow. The release run r19, ``make signoff`` from a clean
+checkout of dd98cb5 with build/ empty, is recorded in runs/runs.rst.
+
+1.5 Open items
+--------------
+
+signoff/pending holds no item. No test covers the bridge's answer to a
+reset that arrives at a ``clk_reg`` edge and is seen by some flops and not
+others (doc/design_review.rst, row D4). The register files have
+typical-only timing views and no layout, as in release 1.2 (section 3.6).
+
 2 Release 1.3, change 1 on release 1.2
 ======================================
 

@@ -37,6 +37,9 @@ macros aside.
                             sign-off, PASS
    r16   d6ff26d    26      release run of     +18.1    0        +14.6    0        0/0   8,174
                             1.3, PASS
+   r17   b59f4b4    26      detailed route,    +30.1    0        +14.7    0        --    8,060
+                            stopped
+   r18   bec9f43    26      sign-off, PASS     +25.4    0        +14.7    0        0/0   8,103
    ===== ========== ======= ================== ======== ======== ======== ======== ===== ===========
 
 Placement figures are taken with estimated wire parasitics and ideal clocks.
@@ -51,13 +54,16 @@ made change 1 in metal on r14's database; its row gives the change's
 sign-off, and its first pass, at commit 57b1e31, failed the change's frozen
 and routing checks (runs/r15_change.rst, section 5). r16 is the release
 run of 1.3, which builds the base and the change from a clean checkout; its
-row gives the change's figures, and the base's equal r13's.
+row gives the change's figures, and the base's equal r13's. r17 and r18
+are release 1.4's new layout (runs/r18_layout.rst): r17 was stopped in
+detailed routing when the bridge changed again, and its row gives its
+global route. r18's sign-off ran on its build from commit 5e1aece, whose
+RTL, constraints and flow equal bec9f43's.
 The hold figure of r06 is the shift mode's at FF (functional hold was met),
 and those of r07, r08, r10 and r11 the worst of both modes. Their DRC column gives the router's
 violations and the DRC deck's markers outside the rules that stock blocks
 break too.
 
-runs/signoff.csv holds the main figures of the last whole sign-off run of
-each configuration, echo_dpd (release 1.2's base) and echo_dpd_eco (change
-1). It is written by ``signoff run signoff/NAME.toml --record``, and later
-runs are held to within 2% of it.
+runs/signoff.csv holds the main figures of the last whole sign-off run,
+r18's. It is written by ``signoff run signoff/echo_dpd.toml --record``, and
+later runs are held to within 2% of it.
