@@ -12,29 +12,14 @@ register port, its clock and the scan ports on the east edge. The outline is
 fixed, and the pins of each group lie on the edge that faces its neighbour
 (doc/interface.rst, section 1).
 
-Figures marked r13 come from the final database and sign-off run of r13,
-the base of release 1.2, with 555 spare cells for later metal-only changes
-(doc/specification.rst, section 7.6). With the views of r13 committed, the
-release run r14 repeats that build from a clean checkout (README), and the
-release run r16 of 1.3 repeats it again, with change 1 on top (runs/r15_change.rst,
-runs/r16_release.rst).
-signoff/pending holds no item. The figures are renewed with every release
-run.
+Figures marked r18 come from the final database and sign-off run of r18,
+the layout of release 1.4, built from a clean checkout of commit bec9f43
+with 555 spare cells for later metal-only changes (doc/specification.rst,
+section 7.6). signoff/pending holds no item. The figures are renewed with
+every release run.
 
 2 Hand-off views
 ================
-
-Release 1.3 is change 1, INVERT_ERROR in CONTROL bit 2, made in metal on
-release 1.2's database (specification, section 7.7). Its views are built
-the same way from build/echo_dpd_eco/6_final.odb by ``make eco-views``, and
-``make eco-handoff`` copies its Liberty models and SDC files into
-handoff/invert_error/. Its abstract LEF is byte for byte release 1.2's
-handoff/echo_dpd.lef, which the change's sign-off holds it to. Its SDC files
-differ from release 1.2's only in the clock arrival at the reference
-register, by at most 0.13 ps, because the rerouted nets couple to the clock
-wiring. A top built for release 1.2 takes release 1.3 by swapping the
-Liberty models and the SDC files, with the pins and the outline unchanged.
-The rest of this section describes both releases.
 
 ``make views`` builds the views below from the final database
 (build/echo_dpd/6_final.odb) into build/echo_dpd/views. ``make handoff``
@@ -82,11 +67,11 @@ input's driving cell (BUFx4_ASAP7_75t_L, about 1 ps, which a top counts
 again for its own driver). The clock-to-output tables hold
 the late path without derates. A top applies its late derate (1.05) to
 them as to any cell, and in place of its early derate the factor in the
-SDC variable ``model_early_derate`` (r13: 0.905 at SS and 0.913 at FF, in
+SDC variable ``model_early_derate`` (r18: 0.903 at SS and 0.911 at FF, in
 both modes), so that the early arrival at the outputs matches the
 block's. The models cover the functional mode, so the scan ports have no
 arcs, and their setup and hold values are single numbers. Each clock port
-of a model is given the slew that the block's driving cell gives it (r13:
+of a model is given the slew that the block's driving cell gives it (r18:
 14.4 to 16.0 ps for clk_core at SS), without the cell's delay, so that the
 first trunk buffer inside the model switches as it does in the block.
 
@@ -96,32 +81,34 @@ SDC and compares the worst setup and hold slack of each port group with the
 block's own on its database and SPEF, at SS and FF. Its tolerance is 8 ps,
 because a model counts each input's driving cell into its setup and hold
 values, which the top adds again at its own port, and the top derates every
-early delay of a model by one mean factor. On r13 the models' slacks lie
-within 3.95 ps of the block's at SS and 1.82 ps at FF, the largest on the
-hold paths of the register port outputs (105.65 ps in the model against
-101.70 ps in the block at SS), and ``make check-views`` passes. The models
+early delay of a model by one mean factor. On r18 the models' slacks lie
+within 3.52 ps of the block's at SS and 1.77 ps at FF, the largest on the
+hold paths of the register port outputs (111.43 ps in the model against
+107.91 ps in the block at SS), and ``make check-views`` passes. The models
 read the hold slack of every input group higher than the block does, by up
-to 3.6 ps at SS and 1.8 ps at FF on the equalizer inputs (r13), so a top
+to 3.5 ps at SS and 1.8 ps at FF on the equalizer inputs (r18), so a top
 that checks input hold on the models should keep that much margin.
 
 3 Outline and pins
 ==================
 
 The die is 280.800 x 70.200 um. The LEF is the authority for every pin
-position. The signal pins are grouped as follows (r13, unchanged since r06).
+position. The signal pins are grouped as follows (r18). Against the LEF of
+releases 1.2 and 1.3, the south and north pins lie up to 0.336 um further
+east, and the west and east pins are unchanged.
 
 .. table:: Pin groups
 
    ============================== ===== ====== ===================
    Pins                           Edge  Layer  Span (um)
    ============================== ===== ====== ===================
-   ``afe_dac_valid``,             south M5     x 1.692 to 51.084
+   ``afe_dac_valid``,             south M5     x 1.692 to 51.132
    ``afe_dac_code``
-   ``afe_adc_valid``,             south M5     x 63.420 to 271.884
+   ``afe_adc_valid``,             south M5     x 63.516 to 272.220
    ``afe_adc_sample``
-   ``eq_error_valid``,            north M5     x 52.476 to 60.396
+   ``eq_error_valid``,            north M5     x 52.524 to 60.492
    ``eq_error_sign``
-   ``eq_cancel_valid``,           north M5     x 63.036 to 272.220
+   ``eq_cancel_valid``,           north M5     x 63.180 to 272.556
    ``eq_cancel_sample``
    ``clk_core``, ``rst_core_n``,  west  M4     y 23.580 to 46.620
    ``pcs_valid``, ``pcs_symbol``
@@ -146,58 +133,58 @@ the M8 straps reach the M6 straps through vertical M7 straps, 0.544 um wide
 at a pitch of 10.8 um (doc/specification.rst, section 7.3).
 
 The static drop below was taken by sign-off at the workload's power
-(93.8 mW at TT, r13), with an ideal supply on each rail's 26 pins. In it
-each 64x64 register file draws 7.5 to 7.6 mW and the 128x64 8.7 mW, which
-is its Liberty power (6.0 to 6.1 mW and 6.2 mW) with the 1.5 mW and 2.5 mW
+(90.2 mW at TT, r18), with an ideal supply on each rail's 26 pins. In it
+each 64x64 register file draws 7.2 to 7.5 mW and the 128x64 8.7 mW, which
+is its Liberty power (5.7 to 6.0 mW and 6.2 mW) with the 1.5 mW and 2.5 mW
 of the specification's limit added. Their views are typical only, so the
 figures are estimates. The worst drop lies at the table's register files
 (working copy 3 on VDD, working copy 0 on VSS). The drops of the block and
 the top add, so the specification's limit of 3% per rail is shared between
 them.
 
-.. table:: Static drop (r13, estimate)
+.. table:: Static drop (r18, estimate)
 
    ====== =============== ============= ==========================
    Rail   Drop            Share of 3%   Left for the top's grid
    ====== =============== ============= ==========================
-   VDD    13.4 mV, 1.92%  64%           1.08% of the supply
-   VSS    11.4 mV, 1.62%  54%           1.38% of the supply
+   VDD    13.3 mV, 1.90%  63%           1.10% of the supply
+   VSS    11.1 mV, 1.59%  53%           1.41% of the supply
    ====== =============== ============= ==========================
 
-The workload's power at TT divides by unit as below (r13, from ``make
+The workload's power at TT divides by unit as below (r18, from ``make
 power-breakdown`` on sign-off's power table). Each cell counts with the unit
 that its name gives, or else with the unit to which the flow's placement
 labels assign it. The register files include the 11.5 mW of the
 specification's limit, and their views are typical only, so their figures
 are estimates. These figures are the starting point of later power work.
 
-.. table:: Power by unit (r13, TT, workload)
+.. table:: Power by unit (r18, TT, workload)
 
    ===================================== ========== =======
    Unit                                  Power (mW) Share
    ===================================== ========== =======
-   register files (seven)                54.19      57.8%
-   reduction, five phases                23.78      25.4%
-   clock network                         6.43       6.9%
-   tap adaptation                        5.45       5.8%
-   cancel output                         1.59       1.7%
-   reference history                     0.88       0.9%
-   pattern table logic                   0.73       0.8%
-   table adaptation                      0.31       0.3%
-   register port and control registers   0.17       0.2%
+   register files (seven)                53.24      59.0%
+   reduction, five phases                21.72      24.1%
+   clock network                         6.34       7.0%
+   tap adaptation                        5.18       5.7%
+   cancel output                         1.57       1.7%
+   reference history                     0.72       0.8%
+   pattern table logic                   0.69       0.8%
+   table adaptation                      0.29       0.3%
+   register port and control registers   0.23       0.3%
    reference delay logic                 0.14       0.2%
    spare cells                           0.08       0.1%
-   other                                 0.02       0.0%
-   total                                 93.77      100%
+   other                                 0.01       0.0%
+   total                                 90.20      100%
    ===================================== ========== =======
 
-Leakage is 0.99 mW, of which 0.90 mW is in the register files. Of the
-clock network, the tree builder's column trees take 4.12 mW, the gated
-trees 1.01 mW and the clock gates 0.28 mW. The flops' clock pins take about
-3.9 mW more, estimated from the flops whose output never toggled, within
-the flops' 6.5 mW of internal power. The reference history and tap nets
-whose pins span more than one phase column switch 0.90 mW over 21.6 mm and
-0.52 mW over 80.2 mm (half perimeter), out of 17.3 mW of switching power.
+Leakage is 0.98 mW (r18), of which 0.90 mW is in the register files. Of the
+clock network, the tree builder's column trees take 4.05 mW, the gated
+trees 0.97 mW and the clock gates 0.27 mW. The flops' clock pins take about
+4.0 mW more, estimated from the flops whose output never toggled, within
+the flops' 6.4 mW of internal power. The reference history and tap nets
+whose pins span more than one phase column switch 0.82 mW over 23.5 mm and
+0.49 mW over 71.5 mm (half perimeter), out of 16.0 mW of switching power.
 
 5 Clocks
 ========
@@ -209,61 +196,63 @@ driving cell at the clock port and the 5% derates. The models state the
 nominal spread from the clock pin on (their minimum and maximum clock-tree
 path, rising edge), with the driving cell's slew at the pin but without its
 delay, which is about 4 ps at SS and 2 ps at FF for clk_core and 5 ps and
-3 ps for clk_reg (r13).
+3 ps for clk_reg (r18).
 
-.. table:: Clock insertion delay (r13, ps)
+.. table:: Clock insertion delay (r18, ps)
 
    ========== ======= ============ =================
    Clock      Corner  Mean arrival Model, min to max
    ========== ======= ============ =================
-   clk_core   SS      290.0        229.0 to 306.7
-   clk_core   FF      182.7        145.3 to 200.9
-   clk_reg    SS      59.0         50.4 to 60.7
-   clk_reg    FF      36.2         31.0 to 38.2
+   clk_core   SS      292.7        222.0 to 308.2
+   clk_core   FF      184.1        140.4 to 199.9
+   clk_reg    SS      59.4         51.3 to 60.0
+   clk_reg    FF      36.2         31.5 to 37.0
    ========== ======= ============ =================
 
 The reference history registers (180 clock pins of clk_core) are clocked
-early on purpose. They launch the longest paths of the block, into the first
-reduction stage of every phase, and a branch of their own gives those paths
-more of the period (doc/specification.rst, section 7.4). Their mean arrival
-leads that of the other registers by 43.1 ps at SS and 27.0 ps at FF (r13,
-without derates). No port budget starts or ends at them, so the ports do not
-see the lead, but the models' minimum clock-tree path belongs to a history
-register. A top that balances its clock tree against the block's insertion
-delay should therefore use the mean arrival above, or the reference arrival
-of section 7, and not the models' minimum, which lies about 60 ps below the
-mean at SS.
+early on purpose. They launch long paths into the first reduction stage of
+every phase, and a branch of their own gives those paths more of the period
+(doc/specification.rst, section 7.4). Their mean arrival leads that of the
+other registers by 42.7 ps at SS and 25.3 ps at FF (r18, without derates).
+No port budget starts or ends at them, so the ports do not see the lead,
+but the models' minimum clock-tree path belongs to a history register. A
+top that balances its clock tree against the block's insertion delay should
+therefore use the mean arrival above, or the reference arrival of section
+7, and not the models' minimum, which lies about 70 ps below the mean at
+SS.
 
-Among the other clk_core registers the arrival spreads over 38.8 ps at SS
-and 37.5 ps at FF, and within the history over 31.8 ps and 20.8 ps (r13,
+Among the other clk_core registers the arrival spreads over 34.8 ps at SS
+and 30.8 ps at FF, and within the history over 38.4 ps and 25.1 ps (r18,
 without derates). The spare flops are among them. This is inside the
-44.4 ps that the project's clock_tree check allows, and the check passes. The port registers lie within 12.8 ps
-of the mean arrival at SS and 10.8 ps at FF (r13), inside sign-off's limit of
-44.4 ps.
+44.4 ps that the project's clock_tree check allows, and the check passes.
+The port registers lie within 11.7 ps of the mean arrival at SS and 12.0 ps
+at FF (r18), inside sign-off's limit of 44.4 ps.
 
-Setup and hold pass sign-off in both modes at SS, TT and FF (r13). The
-worst setup slack is 26.3 ps at SS, on a path from the reference history
-into the first reduction stage, and the block keeps at least 15 ps on every
-path for later metal-only changes (doc/specification.rst, section 7.6). The
-worst functional hold slack is 26.6 ps at SS and 14.6 ps at FF, both on the
-AFE inputs (``afe_adc_sample[29]`` at FF). By input group the worst hold
-slack is as follows (r13, ps):
+Setup and hold pass sign-off in both modes at SS, TT and FF (r18). The
+worst setup slack is 25.4 ps at SS, on a path from an accumulator of tap 22
+into the first reduction stage of phase 4, and the worst from the reference
+history is 29.3 ps. The block keeps at least 15 ps of setup
+slack on every path for later metal-only changes (doc/specification.rst,
+section 7.6). The worst functional hold slack is 19.9 ps at SS, on the AFE
+inputs (``afe_adc_sample[18]``), and 14.7 ps at FF, inside the block on the
+scan input of a tap accumulator register. By input group the worst hold
+slack is as follows (r18, ps):
 
-.. table:: Hold slack of the inputs (r13, ps)
+.. table:: Hold slack of the inputs (r18, ps)
 
    ============ ====== ======
    Inputs       SS     FF
    ============ ====== ======
-   ``afe_*``    26.6   14.6
-   ``eq_*``     56.6   19.5
-   ``pcs_*``    56.9   20.1
-   ``reg_*``    45.5   15.1
+   ``afe_*``    19.9   16.1
+   ``eq_*``     53.8   16.9
+   ``pcs_*``    56.7   18.6
+   ``reg_*``    41.0   15.3
    ============ ====== ======
 
-The top's own variation comes on top of it, so hold at the AFE, register and
-PCS inputs should be checked in flat timing with the netlist and SPEF. Scan
-shift mode keeps the same worst hold slack, and its chain inputs keep at
-least 20.4 ps at FF, from ``scan_in[6]`` (r13).
+The top's own variation comes on top of it, so hold at every input group
+should be checked in flat timing with the netlist and SPEF. Scan shift mode
+keeps the same worst hold slack, and its chain inputs keep at least 19.6 ps
+at FF, from ``scan_in[7]`` (r18).
 
 6 Neighbour agreements
 ======================
@@ -321,19 +310,19 @@ The resets are asynchronous and the register clock is asynchronous to the
 core clock. Neither needs a phase relation at the chip level.
 
 The reference register's arrival, which the hand-off SDC files carry as
-latency, is given below for the functional mode (r13). The shift mode's
+latency, is given below for the functional mode (r18). The shift mode's
 reference register is another, and its clk_core figures differ from these
-by less than 1 ps.
+by at most 1.5 ps.
 
-.. table:: Reference arrival (r13, ps)
+.. table:: Reference arrival (r18, ps)
 
    ========== ======= ======= =======
    Clock      Corner  Early   Late
    ========== ======= ======= =======
-   clk_core   SS      267.30  312.64
-   clk_core   FF      169.09  196.02
-   clk_reg    SS      53.11   65.04
-   clk_reg    FF      32.98   39.27
+   clk_core   SS      269.11  316.61
+   clk_core   FF      170.29  198.26
+   clk_reg    SS      53.40   65.54
+   clk_reg    FF      33.03   39.36
    ========== ======= ======= =======
 
 8 Resets and start-up
@@ -372,9 +361,9 @@ doc/interface.rst, section 2.
 9 Test
 ======
 
-Eight scan chains are stitched by placement. Chain 7 holds the 83 ``clk_reg``
+Eight scan chains are stitched by placement. Chain 7 holds the 85 ``clk_reg``
 flops and the 5 ``clk_reg`` spare flops, and chains 0 to 6 the ``clk_core``
-flops with their 50 spares, 495 or 496 each (r13), so no chain crosses a
+flops with their 50 spares, 495 or 496 each (r18), so no chain crosses a
 clock. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 

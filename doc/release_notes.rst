@@ -10,7 +10,7 @@ echo_dpd release notes
 
 Release 1.4 mends three defects of release 1.3 and carries INVERT_ERROR
 (CONTROL bit 2) in the RTL, so it is a new layout with the same outline,
-pins and register map. A read acknowledged across a lone core reset now
+pin order and register map. A read acknowledged across a lone core reset now
 returns the value that the core read, since ``rdata_core`` has no reset. A
 lone register-port reset no longer changes the hold registers while the
 core can still take an access from them, and the requester side of the
@@ -35,6 +35,11 @@ for operation must lower them once the taps have converged.
 The release consists of the same eight views as 1.0 (section 5.2), built by
 ``make views`` from the final database of run r18 (runs/r18_layout.rst).
 The LEF, both Liberty models and both SDC files are renewed in handoff/.
+The floorplan sizes each region and phase column from its unit's cell area,
+and the south and north pins are spread over them, so with the new netlist
+those pins lie up to 0.336 um east of their places in releases 1.2 and 1.3,
+on the same layer and edge. The west and east pins are unchanged, so a top
+built for 1.3 takes the new LEF and reroutes to the south and north pins.
 
 .. table:: Checksums of the r18 views of release 1.4 (sha256)
 
