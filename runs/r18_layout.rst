@@ -81,7 +81,9 @@ and 16 minutes.
    ====================================== ============================== ===================================
 
 The cell area is 8,102.9 um2 against r13's 8,174.4 um2, and the wire
-length 485 mm against 497 mm.
+length 485 mm against 497 mm. The floorplan sizes regions and phase columns
+from the units' cell areas, so the south and north pins, which are spread
+over them, lie up to 0.336 um east of r13's.
 
 4 What failed on the way
 ========================
