@@ -97,7 +97,10 @@ gave ``SIGNOFF PASS`` (30 checks) with the views committed, and the record
 committed as dd98cb5. The commits after bec9f43 change the model, the
 vectors, the own-check scripts and documents, and none of the RTL, the
 constraints or the flow. The release run r19, ``make signoff`` from a clean
-checkout of dd98cb5 with build/ empty, is recorded in runs/runs.rst.
+checkout of dd98cb5 with build/ empty at 12 threads, repeated r18 exactly
+(the same router passes, and the netlist, LEF, Liberty and SDC checksums
+above) and ended in ``SIGNOFF PASS`` with every own check passing
+(runs/r19_release.rst).
 
 1.5 Open items
 --------------

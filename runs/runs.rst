@@ -40,6 +40,8 @@ macros aside.
    r17   b59f4b4    26      detailed route,    +30.1    0        +14.7    0        --    8,060
                             stopped
    r18   bec9f43    26      sign-off, PASS     +25.4    0        +14.7    0        0/0   8,103
+   r19   dd98cb5    26      release run of     +25.4    0        +14.7    0        0/0   8,103
+                            1.4, PASS
    ===== ========== ======= ================== ======== ======== ======== ======== ===== ===========
 
 Placement figures are taken with estimated wire parasitics and ideal clocks.
@@ -58,7 +60,8 @@ row gives the change's figures, and the base's equal r13's. r17 and r18
 are release 1.4's new layout (runs/r18_layout.rst): r17 was stopped in
 detailed routing when the bridge changed again, and its row gives its
 global route. r18's sign-off ran on its build from commit 5e1aece, whose
-RTL, constraints and flow equal bec9f43's.
+RTL, constraints and flow equal bec9f43's. r19 is the release run of 1.4
+and repeated r18 exactly (runs/r19_release.rst).
 The hold figure of r06 is the shift mode's at FF (functional hold was met),
 and those of r07, r08, r10 and r11 the worst of both modes. Their DRC column gives the router's
 violations and the DRC deck's markers outside the rules that stock blocks

@@ -63,8 +63,10 @@ signoff/echo_dpd.toml --record` ends in `SIGNOFF PASS` (30 checks, among
 them equiv and rtl, gatesim and the bench, crossings, slack at SS, TT and
 FF in both modes, routing, DRC, LVS, IR, rebuilt and 13 faults), and the
 project's own checks and `make check-views` pass. signoff/pending holds no
-item. The release run, `make signoff` from a clean checkout of commit
-dd98cb5 with build/ empty, is run r19 (runs/runs.rst).
+item. Release run r19, `make signoff` from a clean checkout of commit
+dd98cb5 with build/ empty at 12 threads, repeated r18 exactly and ended in
+`SIGNOFF PASS` (30 checks, the record among them) with every own check
+passing, in 1 h 40 min (runs/r19_release.rst).
 
 Release 1.3 (tag v1.3) made INVERT_ERROR in metal on release 1.2's
 database, and release 1.2 is built from commit 4e83065 (doc/release_notes.rst).
