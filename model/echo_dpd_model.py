@@ -17,7 +17,7 @@ GUARD_FULL      = 128
 DELAY_MIN       = 1
 DELAY_MAX       = 100
 TAP_BITS        = 22
-LEVEL_BITS      = 24
+LEVEL_BAND_BITS = 22
 CANCEL_BITS     = 12
 ID_CODE         = 0xEC0D
 ID_VERSION      = 0x01
@@ -69,6 +69,12 @@ def nominal_level(symbol):
 
 def level_of(accumulator):
     return accumulator >> 18
+
+
+def level_band(index):
+    """Lowest and highest level accumulator of the entry's symbol band."""
+    low = (nominal_level(index >> 4) - 8) << 18
+    return low, low + (1 << LEVEL_BAND_BITS) - 1
 
 
 def code_rule(accumulator, index):
@@ -164,7 +170,7 @@ class EchoDpd:
             "dac_bypass", "level_forward_accumulator", "level_forward_written",
             "readback_forward_accumulator", "readback_forward_written", "level_dropped",
             "guard_blocked", "tap_saturated_high", "tap_saturated_low",
-            "level_saturated_high", "level_saturated_low")}
+            "level_band_high", "level_band_low")}
         self.accesses = []
         self.init_end_cycles = []
 
@@ -571,11 +577,12 @@ class EchoDpd:
                 self.events["level_forward_" + source] += 1
             step = 4 << self.level_step
             total = accumulator - step if self.level_read_down else accumulator + step
-            result = saturate(total, LEVEL_BITS)
+            low, high = level_band(self.level_read_index)
+            result = min(max(total, low), high)
             if result < total:
-                self.events["level_saturated_high"] += 1
+                self.events["level_band_high"] += 1
             elif result > total:
-                self.events["level_saturated_low"] += 1
+                self.events["level_band_low"] += 1
             n.accumulator_index = self.level_read_index
             n.accumulator_value = result
         if self.readback_valid and not c.reset:

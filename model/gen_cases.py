@@ -570,13 +570,14 @@ def case_saturation():
     plan = case.plan
     case.setup(10, 7, 15)
 
-    # an echo beyond the tap range drives tap 0 and the outer levels to their limits
+    # an echo beyond the tap range drives tap 0 to its limit and the outer levels to their band edges
     plan.operations += [write(ADDRESS_CONTROL, 1, after_core_line=1800)]
 
-    # the inverted echo against a frozen positive tap 0 drives levels across, one entry at a time
+    # the inverted echo against a frozen positive tap 0 drives the levels of
+    # symbols 3, 2 and 0 to their band edges, one group of entries at a time
     plan.echo_changes[1850] = EchoPath([-4608])
     for line in range(1900, 2300):
-        plan.symbol_override[line] = (2,) * PHASES
+        plan.symbol_override[line] = (3, 2, 3, 2, 3)
     for line in range(2300, 2600):
         plan.symbol_override[line] = (0,) * PHASES
 
@@ -590,8 +591,8 @@ def case_saturation():
     case.run()
 
     events = case.model.events
-    for name in ("tap_saturated_high", "tap_saturated_low", "level_saturated_high",
-                 "level_saturated_low"):
+    for name in ("tap_saturated_high", "tap_saturated_low", "level_band_high",
+                 "level_band_low"):
         assert events[name] > 0, events
     codes = set()
     cancelled = set()
@@ -600,11 +601,11 @@ def case_saturation():
             codes.update(outputs.dac_code)
         if outputs.cancel_valid:
             cancelled.update(outputs.cancel_sample)
-    assert {127, -128} <= codes and {2047, -2048} <= cancelled
-    case.figure("saturating updates: taps %d high, %d low; levels %d high, %d low"
+    assert {127, -124} <= codes and {2047, -2048} <= cancelled
+    case.figure("saturating updates: taps %d high, %d low; levels at band edges %d high, %d low"
                 % (events["tap_saturated_high"], events["tap_saturated_low"],
-                   events["level_saturated_high"], events["level_saturated_low"]))
-    case.figure("ADC samples clipped %d; DAC codes 127 and -128 and cancelled samples "
+                   events["level_band_high"], events["level_band_low"]))
+    case.figure("ADC samples clipped %d; DAC codes 127 and -124 and cancelled samples "
                 "2047 and -2048 present" % case.loop.adc_clipped)
     return case
 

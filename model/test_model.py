@@ -390,18 +390,20 @@ def test_invert_resets():
 SHORT_ECHO = [640, -281.6, 179.2, 115.2, -76.8, 51.2, 38.4, -25.6, 20.48, 12.8, -10.24, 7.68]
 
 
-def amplitude_windows(lines, operations, window, positive_one=False, seed=3):
-    """Transmit gain and RMS error per window of an ideal-DAC loop without far-end signal."""
+def amplitude_windows(lines, operations, window, positive_one=False, seed=3, taps=26, origin=0):
+    """Transmit gain, its RMS error and the residual echo per window of an
+    ideal-DAC loop without far-end signal, the windows counted from origin."""
     plan = Plan(lines)
     plan.operations = operations
-    dut = model.EchoDpd(26)
+    dut = model.EchoDpd(taps)
     loop = ClosedLoop(dut, plan, EchoPath(SHORT_ECHO), dac=TransmitDac(0.0, 0.0, 0.0, 0.0),
                       far_amplitude=0, seed=seed, positive_one=positive_one)
     windows = []
 
     def source(line, outputs):
-        if line and line % window == 0:
-            windows.append((line,) + loop.transmit_gain(line - window, line))
+        if line > origin and (line - origin) % window == 0:
+            windows.append((line,) + loop.transmit_gain(line - window, line)
+                           + (loop.residual_rms(line - window, line),))
             loop.forget(line)
         return loop.core_source(line, outputs)
 
@@ -410,18 +412,19 @@ def amplitude_windows(lines, operations, window, positive_one=False, seed=3):
 
 
 def gain_range(windows):
-    gains = [gain for _, gain, _ in windows]
+    gains = [window[1] for window in windows]
     return "transmit gain %.4f to %.4f, error up to %.2f level units rms" % (
-        min(gains), max(gains), max(error for _, _, error in windows))
+        min(gains), max(gains), max(window[2] for window in windows))
 
 
 def test_amplitude_reset_steps():
     operations = [write(model.ADDRESS_ERROR_DELAY, 7), write(model.ADDRESS_CONTROL, 0)]
     windows = amplitude_windows(2000001, operations, 250000)
-    outside = [(line, round(gain, 4)) for line, gain, _ in windows[1:] if abs(gain - 1.0) > 0.01]
+    outside = [(window[0], round(window[1], 4)) for window in windows[1:]
+               if abs(window[1] - 1.0) > 0.01]
     assert len(windows) == 8 and not outside, \
         "transmit gain more than 1%% from nominal in windows ending %s" % outside
-    assert all(error < 0.5 for _, _, error in windows[1:]), windows
+    assert all(window[2] < 0.5 for window in windows[1:]), windows
     return "reset steps, cycles 250000-2000000: " + gain_range(windows[1:])
 
 
@@ -442,7 +445,8 @@ def test_amplitude_step_corners():
         results = pool.map(corner_windows, corners)
     figures = []
     for (tap_step, level_step), windows in zip(corners, results):
-        outside = [(line, round(gain, 4)) for line, gain, _ in windows if abs(gain - 1.0) > 0.01]
+        outside = [(window[0], round(window[1], 4)) for window in windows
+                   if abs(window[1] - 1.0) > 0.01]
         assert len(windows) == 20 and not outside, \
             "TAP_STEP %d, LEVEL_STEP %d: transmit gain more than 1%% from nominal in windows " \
             "ending %s" % (tap_step, level_step, outside)
@@ -451,22 +455,129 @@ def test_amplitude_step_corners():
     return "; ".join(figures)
 
 
+# ------------------------------------------------------------------
+# Recovery after the wrong error polarity
+# ------------------------------------------------------------------
+
+# A window has recovered when the transmit gain is within 1% of nominal and
+# the residual echo is below 4.5 ADC LSB rms. Converged at TAP_STEP 6 it is
+# 3.6 with 26 taps and 4.2 with 40.
+RECOVERED_RESIDUAL = 4.5
+
+
+def recovery(windows, origin, within):
+    """Windows that start within cycles or more after origin and have not
+    recovered, and the start of the first window from which all have."""
+    window = windows[0][0] - origin
+    recovered = [abs(gain - 1.0) <= 0.01 and residual < RECOVERED_RESIDUAL
+                 for _, gain, _, residual in windows]
+    late = [(end - window - origin, round(gain, 4), round(residual, 2))
+            for (end, gain, _, residual), good in zip(windows, recovered)
+            if end - window - origin >= within and not good]
+    settled = len(windows)
+    while settled and recovered[settled - 1]:
+        settled -= 1
+    return late, settled * window
+
+
+# The equalizer gives 1 for a positive error, so the reset value of CONTROL
+# is the wrong polarity for the first 20,000 cycles after the guard is full
+SEARCH_END = 20300
+SEARCH_BOUNDS = {(6, 14): 50000, (6, 8): 150000, (4, 8): 150000}
+
+
+def search_windows(run):
+    tap_step, level_step, seed = run
+    operations = [write(model.ADDRESS_ERROR_DELAY, 7), write(model.ADDRESS_TAP_STEP, tap_step),
+                  write(model.ADDRESS_LEVEL_STEP, level_step), write(model.ADDRESS_CONTROL, 0),
+                  write(model.ADDRESS_CONTROL, 4, after_core_line=SEARCH_END)]
+    return amplitude_windows(SEARCH_END + 200001, operations, 10000, positive_one=True,
+                             seed=seed, origin=SEARCH_END)
+
+
 def test_amplitude_after_wrong_polarity():
-    operations = [write(model.ADDRESS_ERROR_DELAY, 7), write(model.ADDRESS_TAP_STEP, 6),
-                  write(model.ADDRESS_LEVEL_STEP, 14), write(model.ADDRESS_CONTROL, 0),
-                  write(model.ADDRESS_CONTROL, 4, after_core_line=20000)]
-    windows = amplitude_windows(100001, operations, 10000, positive_one=True)
-    outside = [(line, round(gain, 4)) for line, gain, _ in windows
-               if line > 70000 and abs(gain - 1.0) > 0.01]
-    assert len(windows) == 10 and not outside, \
-        "transmit gain more than 1%% from nominal in windows ending %s" % outside
-    return "cycles 70000-100000: " + gain_range([window for window in windows
-                                                 if window[0] > 70000])
+    runs = [steps + (seed,) for steps in SEARCH_BOUNDS for seed in (3, 4, 5, 6)]
+    with multiprocessing.Pool(len(runs)) as pool:
+        results = pool.map(search_windows, runs)
+    figures = {}
+    for (tap_step, level_step, seed), windows in zip(runs, results):
+        bound = SEARCH_BOUNDS[(tap_step, level_step)]
+        late, settled = recovery(windows, SEARCH_END, bound)
+        assert len(windows) == 20 and not late, \
+            "TAP_STEP %d, LEVEL_STEP %d, seed %d: not recovered %d cycles after CONTROL 4 " \
+            "(window start, gain, residual): %s" % (tap_step, level_step, seed, bound, late)
+        figures.setdefault((tap_step, level_step), []).append(settled)
+    return "; ".join("TAP_STEP %d, LEVEL_STEP %d: recovered from %d to %d cycles after CONTROL 4"
+                     % (steps + (min(times), max(times))) for steps, times in figures.items())
+
+
+# Acquisition at the reset steps, then TAP_STEP 6 and LEVEL_STEP 14, and
+# 80,000 cycles of the wrong polarity from cycle 15,300 on
+MIRROR_END = 95300
+MIRROR_BOUND = 50000
+
+
+def mirror_operations(steps_after):
+    operations = [write(model.ADDRESS_ERROR_DELAY, 7), write(model.ADDRESS_CONTROL, 0),
+                  write(model.ADDRESS_TAP_STEP, 6, after_core_line=10300),
+                  write(model.ADDRESS_LEVEL_STEP, 14),
+                  write(model.ADDRESS_CONTROL, 4, after_core_line=15300),
+                  write(model.ADDRESS_CONTROL, 0, after_core_line=MIRROR_END)]
+    if steps_after:
+        operations += [write(model.ADDRESS_TAP_STEP, steps_after[0]),
+                       write(model.ADDRESS_LEVEL_STEP, steps_after[1])]
+    return operations
+
+
+def mirror_windows(run):
+    seed, taps = run
+    return amplitude_windows(MIRROR_END + 100001, mirror_operations(None), 10000, seed=seed,
+                             taps=taps, origin=MIRROR_END)
+
+
+def test_recovery_after_long_wrong_polarity():
+    runs = [(seed, 26) for seed in range(1, 13)] + [(seed, 40) for seed in (1, 2)]
+    with multiprocessing.Pool(len(runs)) as pool:
+        results = pool.map(mirror_windows, runs)
+    times = []
+    for (seed, taps), windows in zip(runs, results):
+        late, settled = recovery(windows, MIRROR_END, MIRROR_BOUND)
+        assert len(windows) == 10 and not late, \
+            "TAPS %d, seed %d: not recovered %d cycles after CONTROL 0 " \
+            "(window start, gain, residual): %s" % (taps, seed, MIRROR_BOUND, late)
+        times.append(settled)
+    return "TAPS 26 and 40, %d runs: recovered from %d to %d cycles after CONTROL 0" % (
+        len(runs), min(times), max(times))
+
+
+# The same disturbance, with the reset steps written back with CONTROL 0
+RESET_STEPS_BOUND = 1800000
+
+
+def mirror_reset_steps_windows(seed):
+    return amplitude_windows(MIRROR_END + 2000001, mirror_operations((4, 8)), 10000, seed=seed,
+                             origin=MIRROR_END)
+
+
+def test_recovery_at_reset_steps():
+    seeds = (4, 7, 11, 12)
+    with multiprocessing.Pool(len(seeds)) as pool:
+        results = pool.map(mirror_reset_steps_windows, seeds)
+    times = []
+    for seed, windows in zip(seeds, results):
+        late, settled = recovery(windows, MIRROR_END, RESET_STEPS_BOUND)
+        assert len(windows) == 200 and not late, \
+            "seed %d: not recovered %d cycles after CONTROL 0 at the reset steps " \
+            "(window start, gain, residual): %s" % (seed, RESET_STEPS_BOUND, late)
+        times.append(settled)
+    return "%d runs: recovered from %d to %d cycles after CONTROL 0" % (
+        len(seeds), min(times), max(times))
 
 
 TESTS = [test_rounding, test_saturation, test_code_rule, test_pattern_index, test_latency,
          test_taps_24_and_40, test_unknown_start,
          test_invert_mirror, test_invert_capture_edge, test_invert_resets,
+         test_recovery_after_long_wrong_polarity, test_recovery_at_reset_steps,
          test_amplitude_after_wrong_polarity, test_amplitude_step_corners,
          test_amplitude_reset_steps]
 

@@ -45,11 +45,11 @@ module table_adapt (
   logic        forward_written;
   logic [23:0] current_accumulator;
   logic [7:0]  current_code;
-  logic [23:0] step_low;
-  logic [22:0] step_propagate;
-  logic [23:0] step_carry;
-  logic [23:0] level_toggle;
-  logic        level_overflow;
+  logic [21:0] step_low;
+  logic [21:0] step_propagate;
+  logic [22:0] step_carry;
+  logic [21:0] level_toggle;
+  logic        band_exit;
   logic [23:0] level_next;
 
   logic        accumulate_clk;
@@ -189,23 +189,27 @@ module table_adapt (
   // The step of 4 << LEVEL_STEP is added or subtracted as an increment or
   // decrement from bit LEVEL_STEP + 2, so that only an AND prefix follows
   // the store read. step_low marks the bits below it.
-  assign step_low       = {6'd0, level_step_mask, 2'b11};
-  assign step_propagate = step_low[22:0] | (current_accumulator[22:0] ^ {23{read_down}});
+  assign step_low       = {4'd0, level_step_mask, 2'b11};
+  assign step_propagate = step_low | (current_accumulator[21:0] ^ {22{read_down}});
   assign step_carry[0]  = 1'b1;
 
-  for (genvar i = 1; i < 24; i++) begin : carry
+  for (genvar i = 1; i < 23; i++) begin : carry
     assign step_carry[i] = &step_propagate[i-1:0];
   end
 
-  assign level_toggle   = step_carry & ~step_low;
-  assign level_overflow = level_toggle[23] & (current_accumulator[23] == read_down);
+  assign level_toggle = step_carry[21:0] & ~step_low;
+
+  // A[23:22] select the band of the entry's symbol, N(s) - 8 to N(s) + 8,
+  // and are never changed. An update that would carry into bit 22 stops at
+  // the band edge, which keeps a common scale of the levels positive.
+  assign band_exit = step_carry[22];
 
   always_comb begin
-    if (level_overflow) begin
-      level_next = {read_down, {23{~read_down}}};
+    if (band_exit) begin
+      level_next = {current_accumulator[23:22], {22{~read_down}}};
     end
     else begin
-      level_next = current_accumulator ^ level_toggle;
+      level_next = {current_accumulator[23:22], current_accumulator[21:0] ^ level_toggle};
     end
   end
 

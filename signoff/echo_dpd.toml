@@ -207,7 +207,8 @@ needs   = ["build/echo_dpd/5_1_global_route.odb"]
 # ------------------------------------------------------------------
 
 # Each restores a defect of an earlier release, which the reset cases, the
-# hold_stable assertion or the transmit-amplitude checks must catch.
+# hold_stable assertion, the saturation case or the transmit-amplitude and
+# recovery checks must catch.
 
 [[fault]]
 patch   = "tests/faults/bridge_hold_reset.patch"
@@ -221,3 +222,12 @@ fails   = "bench"
 patch   = "tests/faults/model_one_reference.patch"
 command = "python3 -B model/test_model.py"
 says    = "transmit gain more than 1%"
+
+[[fault]]
+patch   = "tests/faults/table_level_saturation.patch"
+fails   = "bench"
+
+[[fault]]
+patch   = "tests/faults/model_level_saturation.patch"
+command = "python3 -B model/test_model.py"
+says    = "not recovered 50000 cycles after CONTROL 0"
