@@ -14,7 +14,9 @@ INVERT_ERROR as a metal-only change of release 1.3 (runs/r15_change.rst).
 Rows C2, C3 and C5 concern that metal change alone, since the bit is now in
 the RTL. Rows D1 to D3 come from simulation of release 1.3 at its ports
 against a model written from the documents, and rows D4 and D5 from a probe
-of the mended bridge with reset skew and slow requesters. The specification in
+of the mended bridge with reset skew and slow requesters. Rows D6 and D7 come
+from closed-loop simulation of release 1.4 at its ports, followed further in
+the model. The specification in
 doc/specification.rst and doc/interface.rst carries every fix below, and no
 requirement was eased.
 
@@ -136,6 +138,18 @@ test or run that covers it. Test names are runs of the testbench
                  initialisation ended, was performed again,    and a request is taken only once the last
                  and its second acknowledge could answer the   acknowledge has left the synchronizer.
                  next request.
+   D6   serious  After 80,000 cycles of the wrong error        Each level stays in the band of its symbol,   test_recovery_after_long_wrong_polarity (seeds 4
+                 polarity at TAP_STEP 6 and LEVEL_STEP 14, 4   N(s) - 8 to N(s) + 8 (A[23:22] fixed), so no  and 11 lock without the bands); saturation (levels
+                 of 28 model runs locked with tap 0 and most   level changes sign and a common scale stays   held at both band edges); faults
+                 levels of the opposite sign. The level rule   positive.                                     model_level_saturation and table_level_saturation
+                 held the mirrored table, codes clamped at
+                 +127 and -128, the transmit amplitude stayed
+                 at 1.51 and the residual echo at 39 LSB RMS.
+   D7   moderate The recovery time after the wrong polarity    Specification 8 states a recovery bound for   test_amplitude_after_wrong_polarity (6/14, 6/8,
+                 was stated for TAP_STEP 6 and LEVEL_STEP 14   each step setting run, the reset steps        4/8); test_recovery_at_reset_steps
+                 only. At the reset steps the amplitude was    included, and the integration notes put the
+                 still 2% low 70,000 cycles after the polarity polarity right at TAP_STEP 6 and LEVEL_STEP
+                 was put right.                                14.
    ==== ======== ============================================= ============================================= ==================================================
 
 3 Left open

@@ -119,7 +119,9 @@ typical-only timing views and no layout, as in release 1.2 (section 3.6).
 Release 1.3 is release 1.2 with change 1, INVERT_ERROR in CONTROL bit 2
 (doc/interface.rst, sections 2, 3 and 5; specification sections 3.5 and
 4.4, and section 7.7 at tag v1.3), made in metal alone on release 1.2's
-final database. Its configuration, patches and views are kept at tag v1.3. The base
+final database. Its configuration, patches and views are kept at tag v1.3,
+and its scripts, patches and configuration also stand in
+archive/release_1.3/, which run from a checkout of commit aa7a211. The base
 layers, placement, pins and outline of 1.2 are kept, and seven spare cells
 of group delay_middle carry the change. While INVERT_ERROR is 0 the block
 behaves exactly as release 1.2, apart from CONTROL bit 2, which now reads

@@ -95,6 +95,16 @@ the two predecessors. The four patterns give independent values of a
 constant and of the three nominal levels, so the fixed entries pin all of
 these terms. Section 8 gives the levels at which the other entries settle.
 
+The accumulator of an entry of symbol ``s`` stays in the level band of that
+symbol::
+
+    (N(s) - 8) << 18  <=  A  <=  ((N(s) + 8) << 18) - 1
+
+that is, ``A[23:22]`` keep the value that the reset writes. The four bands
+do not overlap, so no level takes the sign opposite to ``N(s)``, a common
+scale of the levels stays positive, and the code rule clamps only at
+``L = 16`` of symbol 3.
+
 3.3 DAC path
 ------------
 
@@ -158,13 +168,17 @@ cancelled samples produced the error and ``p`` its phase. The tap is
 Level update. The level accumulator of the pattern index of symbol ``5n+p``
 takes::
 
-    A = sat24( A + g * sign(h_0) * (4 << LEVEL_STEP) )
+    A = band( A + g * sign(h_0) * (4 << LEVEL_STEP) )
 
-where ``sign(h_0)`` is +1, -1 or 0 from tap 0 in cycle ``m`` of section 4.4,
+where ``band`` clamps to the level band of the entry's symbol (section 3.2),
+and ``sign(h_0)`` is +1, -1 or 0 from tap 0 in cycle ``m`` of section 4.4,
 the cycle after the error's capture. No level update is made when ``h_0`` is
-zero, for a reference entry (section 3.2), or in the cycle whose store read is taken by a table
-readback. The estimate contains ``h_0`` times the level, so a level must move
-by the error sign times the sign of ``h_0``.
+zero, for a reference entry (section 3.2), or in the cycle whose store read
+is taken by a table readback. The estimate contains ``h_0`` times the level,
+so a level must move by the error sign times the sign of ``h_0``. The same
+rule would hold a table whose levels had all changed sign together with
+``h_0``. The bands keep the sign of every level, so after any disturbance of
+the error the taps return to the sign of the echo and the levels follow.
 
 Each accepted level update rewrites the level and code of its entry in all
 five working copies. A later table read of that entry returns the new entry,
@@ -639,13 +653,47 @@ They are stated here and not changed.
   LEVEL_STEP 0 to 14 (interface, section 2). Above these, the jitter of taps
   and levels carries it past 1% at times. The model checks of
   model/test_model.py hold the 1% at the reset steps over two million
-  cycles, at the four corners of the allowed steps, and within 50,000 cycles
-  after 20,000 cycles of the wrong error polarity. Their figures for a
+  cycles and at the four corners of the allowed steps. Their figures for a
   release are in its run record.
 * During acquisition the taps start from 0, and the levels at first make up
   for the echo that the taps do not yet cancel. With LEVEL_STEP well above
-  TAP_STEP the amplitude therefore leaves the 1% band until the taps have
-  converged, as model runs at TAP_STEP 0 to 4 and LEVEL_STEP 12 to 15 showed. Software acquires at the reset steps, or with LEVEL_STEP
-  at most TAP_STEP + 4, and raises the steps afterwards.
+  TAP_STEP the amplitude therefore leaves the 1% limit until the taps have
+  converged, as model runs at TAP_STEP 0 to 4 and LEVEL_STEP 12 to 15
+  showed. Software acquires at the reset steps, or with LEVEL_STEP at most
+  TAP_STEP + 4, and raises the steps afterwards.
+* While the error polarity is wrong (INVERT_ERROR against the equalizer's
+  convention), the taps and levels move away from the echo and from
+  ``N(s)``, the levels at most to their band edges. Once it is right, both
+  return, in the times of the table below.
 * The residual echo settles near 3 ADC LSB RMS in the closed-loop cases. The
   one-unit level resolution sets this floor.
+
+The recovery time is counted from the CONTROL write that puts the polarity
+right to the start of the first 10,000-cycle window from which every window
+has the transmit amplitude within 1% of nominal and the residual echo under
+4.5 ADC LSB RMS (3.6 once converged at TAP_STEP 6 with 26 taps, 4.2 with 40). The loop is that of the amplitude checks (ideal DAC, the
+twelve-tap echo of doc/verification.rst, section 4.3, no far-end signal).
+The model checks hold the bounds below, on the seeds and with the measured
+times that the run record of a release gives.
+
+.. table:: Recovery after the wrong error polarity
+
+   ================================== =========== =========== ============
+   Wrong polarity                     Steps while Steps after Bound
+                                      wrong       (TAP/LEVEL) (cycles)
+   ================================== =========== =========== ============
+   first 20,000 cycles of adaptation  6 / 14      6 / 14      50,000
+   first 20,000 cycles of adaptation  6 / 8       6 / 8       150,000
+   first 20,000 cycles of adaptation  4 / 8       4 / 8       150,000
+   80,000 cycles after acquisition    6 / 14      6 / 14      50,000
+   80,000 cycles after acquisition    6 / 14      4 / 8       1,800,000
+   ================================== =========== =========== ============
+
+80,000 cycles at TAP_STEP 6 and LEVEL_STEP 14 take the levels to their band
+edges, and 200,000 cycles gave the same recovery times in model runs, so the
+last two rows hold for a wrong polarity of any length at those steps. The
+levels return by steps of ``4 << LEVEL_STEP``, so the time from the band
+edges grows as the level step falls. Below LEVEL_STEP 8 it is expected to
+be about ``2^(8 - LEVEL_STEP)`` times the last row's, which was not run.
+Software therefore puts the polarity right at TAP_STEP 6 and LEVEL_STEP 14
+and lowers the steps once the block has recovered.

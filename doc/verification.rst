@@ -137,7 +137,8 @@ together finish in under 40 seconds.
                    readback
    readback        table and tap readback, including an entry being updated with
                    levels not frozen
-   saturation      tap and level accumulators driven into saturation
+   saturation      tap accumulators driven into saturation and level accumulators to
+                   both edges of their bands (section 4.3)
    single_tap      an echo of one tap: tap 0 converges, taps 1 to 4 stay near zero
    inverted        an inverting echo path: levels converge, transmit amplitude holds;
                    then an ideal DAC at LEVEL_STEP 14 (section 4.3)
@@ -246,29 +247,57 @@ TAP_STEP 6 and LEVEL_STEP 8 for 10,000 cycles and then runs 20,000 cycles at
 LEVEL_STEP 14. The case generator asserts a gain within 1% of nominal and a
 transmit error under 1 level unit RMS in the last 5,000 cycles.
 
+The level bands are shown at the ports by the saturation case, in which an
+echo of the opposite sign against a frozen positive tap 0 drives the levels
+of symbols 3, 2 and 0 to their band edges (the generator asserts updates
+held at both edges, and DAC codes of 127 and -124). A table that leaves its
+bands, as release 1.4's did, changes the DAC codes there, and the bench
+fails. A run in which the table locks mirrored needs 80,000 cycles of the
+wrong polarity and 50,000 more to tell a recovery, about 140,000 cycles in
+all, which is more than a case holds: the bench's runs must stay under
+40 seconds together, and sign-off repeats them on both netlists from four
+starts. That loop is therefore a model check. The model matches the RTL at
+every port in every cycle of the cases, the band edges included.
+
 Longer runs are model checks (model/test_model.py), since a case cannot be
-long enough:
+long enough. A window has recovered when its transmit gain is within 1% of
+nominal and its residual echo under 4.5 ADC LSB RMS:
 
 .. table:: Model checks of the transmit amplitude
 
-   =================================== ===============================================================
-   Check                               Run and bound
-   =================================== ===============================================================
-   test_amplitude_reset_steps          2,000,000 cycles at TAP_STEP 4 and LEVEL_STEP 8; every window
-                                       of 250,000 cycles after the first within 1%, error under 0.5
-                                       level units RMS
-   test_amplitude_step_corners         acquisition at the reset steps, then 300,000 cycles at each
-                                       corner of the allowed steps (TAP_STEP 0 and 6, LEVEL_STEP 0 and
-                                       14); every window of 10,000 cycles in the last 200,000 within 1%
-   test_amplitude_after_wrong_polarity TAP_STEP 6 and LEVEL_STEP 14 with the equalizer of the opposite
-                                       convention and INVERT_ERROR 0 for 20,000 cycles, then
-                                       INVERT_ERROR set; every window of 10,000 cycles from cycle 70,000
-                                       to 100,000 within 1%
-   =================================== ===============================================================
+   ======================================= ================================================================
+   Check                                   Run and bound
+   ======================================= ================================================================
+   test_amplitude_reset_steps              2,000,000 cycles at TAP_STEP 4 and LEVEL_STEP 8. Every window of
+                                           250,000 cycles after the first within 1%, error under 0.5 level
+                                           units RMS
+   test_amplitude_step_corners             acquisition at the reset steps, then 300,000 cycles at each
+                                           corner of the allowed steps (TAP_STEP 0 and 6, LEVEL_STEP 0 and
+                                           14). Every window of 10,000 cycles in the last 200,000 within 1%
+   test_recovery_after_long_wrong_polarity acquisition at the reset steps for 10,000 cycles, TAP_STEP 6 and
+                                           LEVEL_STEP 14, 5,000 cycles later INVERT_ERROR set (the wrong
+                                           polarity) for 80,000 cycles, then cleared. Seeds 1 to 12 with 26
+                                           taps, 1 and 2 with 40. Every window of 10,000 cycles from 50,000
+                                           to 100,000 cycles after the clear has recovered
+   test_recovery_at_reset_steps            the same, with the reset steps written after the clear. Seeds 4,
+                                           7, 11 and 12. Every window from 1,800,000 to 2,000,000 cycles
+                                           after the clear has recovered
+   test_amplitude_after_wrong_polarity     the equalizer of the opposite convention and INVERT_ERROR 0 for
+                                           the first 20,000 cycles of adaptation, then INVERT_ERROR set, at
+                                           TAP_STEP 6 and LEVEL_STEP 14, at 6 and 8, and at the reset
+                                           steps. Seeds 3 to 6. Every window from 50,000 (at 6 and 14) or
+                                           150,000 cycles after the write up to 200,000 has recovered
+   ======================================= ================================================================
 
-``make check-model`` prints each check's range of gains. Sign-off plants
-tests/faults/model_one_reference.patch, a model with entry 63 alone fixed,
-and the model checks must then report a gain more than 1% from nominal.
+``make check-model`` prints each check's range of gains or recovery times.
+Sign-off plants two faults in the model. With entry 63 alone fixed
+(tests/faults/model_one_reference.patch) the model checks must report a gain
+more than 1% from nominal. With the level accumulators saturating at 24 bits
+in place of the bands (tests/faults/model_level_saturation.patch), seeds 4
+and 11 of the first recovery check lock with the table mirrored, and the
+checks must report a run not recovered 50,000 cycles after the clear. A
+third fault, tests/faults/table_level_saturation.patch, plants the same rule
+in the RTL, and the bench must fail.
 
 5 Coverage and mutants
 ======================

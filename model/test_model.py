@@ -65,11 +65,15 @@ def test_rounding():
 def test_saturation():
     cases = [(2047, 12, 2047), (2048, 12, 2047), (-2048, 12, -2048), (-2049, 12, -2048),
              (4 * 511 + 100, 12, 2047), (-4 * 512 - 1, 12, -2048), (0, 12, 0),
-             ((1 << 21) + 5, 22, (1 << 21) - 1), (-(1 << 21) - 5, 22, -(1 << 21)),
-             (1 << 23, 24, (1 << 23) - 1), (-(1 << 23) - 1, 24, -(1 << 23))]
+             ((1 << 21) + 5, 22, (1 << 21) - 1), (-(1 << 21) - 5, 22, -(1 << 21))]
     for value, bits, expected in cases:
         result = model.saturate(value, bits)
         assert result == expected, "sat%d(%d) = %d, expected %d" % (bits, value, result, expected)
+    bands = [(0x00, -32 << 18, (-16 << 18) - 1), (0x15, -16 << 18, -1),
+             (0x2A, 0, (16 << 18) - 1), (0x3F, 16 << 18, (32 << 18) - 1)]
+    for index, low, high in bands:
+        assert model.level_band(index) == (low, high), "level band of entry %#x: %s" % (
+            index, model.level_band(index))
 
 
 def test_code_rule():
