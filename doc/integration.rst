@@ -356,11 +356,10 @@ the register port alone, so software writes it again after every core reset.
 Where the equalizer's convention is not known, software tries one value of
 INVERT_ERROR and judges it by the residual echo. A wrong value moves the
 levels towards the edges of their bands, and the block recovers once the
-value is right, within the times of doc/specification.rst, section 8:
-50,000 cycles at TAP_STEP 6 and LEVEL_STEP 14, and up to 1,800,000 cycles at
-the reset steps. Software therefore writes the right value with TAP_STEP 6
-and LEVEL_STEP 14, waits 50,000 cycles, and then writes the steps that it
-uses.
+value is right, within the times of doc/specification.rst, section 8, which
+are shortest at TAP_STEP 6 and LEVEL_STEP 14. Software therefore writes the
+right value with TAP_STEP 6 and LEVEL_STEP 14, waits for the recovery time
+given there, and then writes the steps that it uses.
 
 Before a table readback, software sets FREEZE_LEVELS. Before a change of
 ERROR_DELAY in operation, software freezes both kinds of adaptation; the

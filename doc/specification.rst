@@ -671,16 +671,17 @@ They are stated here and not changed.
 The recovery time is counted from the CONTROL write that puts the polarity
 right to the start of the first 10,000-cycle window from which every window
 has the transmit amplitude within 1% of nominal and the residual echo under
-4.5 ADC LSB RMS (3.6 once converged at TAP_STEP 6 with 26 taps, 4.2 with 40). The loop is that of the amplitude checks (ideal DAC, the
-twelve-tap echo of doc/verification.rst, section 4.3, no far-end signal).
-The model checks hold the bounds below, on the seeds and with the measured
-times that the run record of a release gives.
+4.5 ADC LSB RMS (3.6 once converged at TAP_STEP 6 with 26 taps, 4.2 with
+40). The loop is that of the amplitude checks (ideal DAC, the twelve-tap
+echo of doc/verification.rst, section 4.3, no far-end signal). The model
+checks hold the bounds below, on the seeds and with the measured times that
+the run record of a release gives. Steps are given as TAP_STEP / LEVEL_STEP.
 
 .. table:: Recovery after the wrong error polarity
 
    ================================== =========== =========== ============
    Wrong polarity                     Steps while Steps after Bound
-                                      wrong       (TAP/LEVEL) (cycles)
+                                      wrong                   (cycles)
    ================================== =========== =========== ============
    first 20,000 cycles of adaptation  6 / 14      6 / 14      50,000
    first 20,000 cycles of adaptation  6 / 8       6 / 8       150,000
@@ -689,11 +690,12 @@ times that the run record of a release gives.
    80,000 cycles after acquisition    6 / 14      4 / 8       1,800,000
    ================================== =========== =========== ============
 
-80,000 cycles at TAP_STEP 6 and LEVEL_STEP 14 take the levels to their band
-edges, and 200,000 cycles gave the same recovery times in model runs, so the
-last two rows hold for a wrong polarity of any length at those steps. The
-levels return by steps of ``4 << LEVEL_STEP``, so the time from the band
-edges grows as the level step falls. Below LEVEL_STEP 8 it is expected to
-be about ``2^(8 - LEVEL_STEP)`` times the last row's, which was not run.
-Software therefore puts the polarity right at TAP_STEP 6 and LEVEL_STEP 14
-and lowers the steps once the block has recovered.
+After 80,000 cycles of the wrong polarity at 6 / 14, tap 0 stands at its
+limit and a third to a half of the levels at their band edges, and no
+longer wrong polarity can take a level past its band edge. 200,000 cycles
+of the wrong polarity gave recovery times within the same bounds in 14
+model runs (seeds 1 to 14, outside the model checks) at each of the last
+two rows' settings. The levels return by steps of ``4 << LEVEL_STEP``, so
+the time from the band edges grows as the level step falls. Below
+LEVEL_STEP 8 it is expected to be about ``2^(8 - LEVEL_STEP)`` times the
+last row's, which was not run.
