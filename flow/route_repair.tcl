@@ -193,13 +193,14 @@ global_route -start_incremental
 # gets an SLVT driver, which keeps its wires, and the group at the early
 # end a driver one size smaller, whose nets are routed again. A change is
 # kept only where it narrows the spread, and the clock slew at the group's
-# pins stays within 80 ps.
+# pins stays within 60 ps at SS. Sign-off holds clock pins to 60 ps at the
+# typical corner, which reads about 3% below SS on these nets.
 set trim_history {reference_history.history*}
 set trim_sizes {
     BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
     BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 }
-set trim_slew_limit 80.0
+set trim_slew_limit 60.0
 
 unset_timing_derate
 set extremes [group_extremes [leaf_arrivals]]
@@ -241,6 +242,46 @@ lassign [spread_ps $extremes] spread early late
 puts [format "Clock spread after the trim %.1f ps at SS (%.1f to %.1f ps), %d drivers changed" \
     $spread $early $late $trimmed]
 
+# ------------------------------------------------------------------
+# Clock leaf drivers
+# ------------------------------------------------------------------
+
+# Sign-off holds register clock pins to 60 ps of slew at the typical
+# corner. A leaf whose registers lie far from its buffer is bound by its
+# wire, so a larger buffer gains little there. A leaf buffer whose
+# registers see more than 55 ps at SS moves to the centre of its pins'
+# bounding box, and both of its nets are routed again.
+set leaf_slew_limit 55.0
+set far_leaves [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in [::clock_arrival::macros] ||
+        [get_property $pin slew_max] <= $leaf_slew_limit} {
+        continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        dict set far_leaves [[$driver getInst] getName] [$driver getInst]
+    }
+}
+dict for {name inst} $far_leaves {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set master [$inst getMaster]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    puts [format "Leaf %s moved from (%.2f, %.2f) to (%.2f, %.2f) um" $name \
+        [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 # The derates and port budgets come back with the constraints
 read_constraints
 release_scan_enable
@@ -269,11 +310,12 @@ repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization 70 \
 repair_timing -hold -hold_margin 5 -max_utilization 70
 set shift_hold_before [repair_shift_hold 15]
 
-# Only new and resized cells move while they are legalized
+# Only new, resized and moved cells move while they are legalized
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $snapshot $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]} {
+        [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName] &&
+        [lindex [dict get $snapshot $name] 1] eq [$inst getLocation]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -300,7 +342,8 @@ global_route -end_incremental
 save_stage 5_3_route_repair
 
 set figures [dict create nets_changed_by_repair [llength $timing_nets] shift_hold_before_ss_ff_ps $shift_hold_before \
-    clock_spread_before_after_trim_ss_ps [format "%.1f %.1f" $spread_before $spread] clock_drivers_trimmed $trimmed]
+    clock_spread_before_after_trim_ss_ps [format "%.1f %.1f" $spread_before $spread] clock_drivers_trimmed $trimmed \
+    clock_leaves_moved [dict size $far_leaves]]
 dict for {key value} $before {
     dict set figures before_$key $value
 }
