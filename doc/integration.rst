@@ -14,9 +14,13 @@ fixed, and the pins of each group lie on the edge that faces its neighbour
 
 Figures marked r18 come from the final database and sign-off run of r18,
 the layout of release 1.4, built from a clean checkout of commit bec9f43
-with 555 spare cells for later metal-only changes (doc/specification.rst,
-section 7.6). signoff/pending holds no item. The figures are renewed with
-every release run.
+with 555 spare cells. They were not renewed for release 1.5, whose layout
+r21 differs from r18 in place and route (doc/release_notes.rst, section
+1.3, gives r21's main figures: the south and north pins moved by up to
+0.288 um, and the views agree with the block within 4.00 ps), and the
+LEF and Liberty in handoff/ are r21's. Both layouts carry 555 spare cells
+for later metal-only changes (doc/specification.rst, section 7.6).
+signoff/pending holds no item.
 
 2 Hand-off views
 ================

@@ -2,10 +2,121 @@
 echo_dpd release notes
 ======================
 
-1 Release 1.4, a new layout
+1 Release 1.5, a new layout
 ===========================
 
 1.1 Release
+-----------
+
+Release 1.5 mends one defect of release 1.4, so it is a new layout with the
+same outline, pin order and register map. After a sustained wrong error
+polarity the table could lock with its levels and tap 0 of the opposite
+sign, in which state the canceller failed and the transmit levels were
+wrong until a core reset. Every level of the table now stays in the band of
+its symbol, ``N(s) - 8`` to ``N(s) + 8``, so no level changes sign and the
+block recovers once the polarity is right (specification, sections 3.2,
+3.6 and 8). Specification section 8 states the recovery time for each step
+setting run, the reset steps included, and the start-up procedure puts the
+polarity right at TAP_STEP 6 and LEVEL_STEP 14 (integration notes, section
+8).
+
+While no level reaches the edge of its band, the block behaves exactly as
+release 1.4, and the vectors of every case but saturation are unchanged.
+A level read from TABLE[i] never leaves its band, and the DAC codes lie in
+-124 to +127.
+
+1.2 Contents
+------------
+
+The release consists of the same eight views as 1.0 (section 6.2), built by
+``make views`` from the final database of run r21 (runs/r21_layout.rst).
+The LEF, both Liberty models and both SDC files are renewed in handoff/.
+The floorplan sizes each region and phase column from its unit's cell area,
+and the south and north pins are spread over them, so with the new netlist
+those pins lie from 0.192 um west to 0.288 um east of their places in
+release 1.4, on the same layer and edge. The west and east pins are unchanged.
+
+.. table:: Checksums of the r21 views of release 1.5 (sha256)
+
+   ====================== ==================================================================
+   File                   sha256
+   ====================== ==================================================================
+   ``echo_dpd.gds``       e6fe776019c4d806ce46b9e9aad8b2bdf5c90b2f05e1719e55b0559c2d0a3632
+   ``echo_dpd.v``         722a1ca52d9821dd7ba02db62af8afcf9685c31f8447cbe20988c63058b4d69f
+   ``echo_dpd.spef``      aff57b77fab0225d0aefc2b4f93b549d2e09357e00d3ac0d244dc4bc423c1a36
+   ``echo_dpd.lef``       715b6d4fefe1d89e90a378d6ef22f9f9b056e8c1ca526f310e46d69e9be956df
+   ``echo_dpd_ss.lib``    4a218e6e7b7acd06ed2639745986e1c119a0111b43660db666798d49beef9be0
+   ``echo_dpd_ff.lib``    5d3c682775e8ad552b92a632a765508505999e9a00bafc6a1b912538c429c1d0
+   ``echo_dpd_func.sdc``  479692d6112cee6ee423a96618c966ca9e52f552a052c593bce809ed2cd92a71
+   ``echo_dpd_shift.sdc`` b86786a480f1260a109d3f07ac87b923c02c4c95de53475647e519975f368d72
+   ====================== ==================================================================
+
+The GDS and the SPEF carry the time at which they were written, so their
+checksums differ from one build to the next.
+
+1.3 Results
+-----------
+
+The table below holds the specification's targets against the sign-off
+figures of run r21, on extracted parasitics.
+
+.. table:: Targets and results of release 1.5
+
+   ====================================== ============================== ==============================
+   Target                                 Specification                  r21
+   ====================================== ============================== ==============================
+   Core clock at SS, 0.63 V, 100 C        0.8889 ns, no setup violation  +27.0 ps worst setup slack
+   Hold at SS, TT and FF, both modes      no violation                   +10.8 ps worst (FF)
+   Size                                   about 50,000 cells             50,475 logic cells, 555 spares
+   SLVT share                             at most 35% of cells           0.8%
+   Static IR drop                         at most 3% per rail            1.89% VDD, 1.59% VSS
+   Symbol to DAC code                     at most 5 cycles               4 cycles
+   ADC sample to cancelled sample         at most 4 cycles               4 cycles
+   Clock skew outside the reference       at most 44.4 ps                43.5 ps at SS, 35.3 ps at FF
+   history
+   Clock slew at the register pins, TT    at most 60 ps                  passed (sign-off clocks)
+   Views against the block                within 8 ps                    within 4.00 ps
+   (``make check-views``)
+   Transmit amplitude, ideal DAC          within 1% of nominal           0.9978 to 0.9984 at the reset
+                                                                         steps over 2,000,000 cycles
+   Recovery after 80,000 cycles of the    within 50,000 cycles           20,000 to 30,000 cycles
+   wrong polarity, TAP_STEP 6 /                                          (14 model runs)
+   LEVEL_STEP 14
+   ====================================== ============================== ==============================
+
+The setup margin of +15 ps that the base keeps for metal-only changes
+(specification, section 7.6) is held. The clock skew at SS is 0.9 ps inside
+its limit, against 9.6 ps in release 1.4: the driver trim of the routed
+repair now keeps clock slew within 60 ps at SS and made two changes where
+r18's made sixteen (runs/r21_layout.rst).
+
+1.4 Release run
+---------------
+
+Run r21 built commit 4b4aac9 from a clean checkout with build/ empty at 12
+threads, to the views and pictures, in 1 h 44 min. ``make handoff`` then
+copied its views into handoff/ of that checkout, and ``signoff run
+signoff/echo_dpd.toml --record`` there ended as runs/r21_layout.rst gives.
+The commits after 4b4aac9 change documents, the committed views and the
+record, and none of the RTL, the tests, the constraints or the flow. No
+second run repeated r21 from a clean checkout of the release commit.
+
+1.5 Open items
+--------------
+
+signoff/pending holds no item. The clock skew at SS (43.5 ps) lies 0.9 ps
+inside its limit. The recovery time below LEVEL_STEP 8 after a wrong
+polarity that reaches the band edges is an estimate from the step ratio
+(specification, section 8), and no bench case runs a table lock, which
+needs about 140,000 cycles (doc/verification.rst, section 4.3). No test
+covers the bridge's answer to a reset seen by some flops and not others
+(doc/design_review.rst, row D4). The register files have typical-only
+timing views and no layout, as in release 1.2 (section 4.6).
+
+2 Release 1.4, a new layout
+===========================
+
+2.1 Release
 -----------
 
 Release 1.4 mends three defects of release 1.3 and carries INVERT_ERROR
@@ -29,10 +140,10 @@ next request is taken once the core's acknowledge has left the
 synchronizer. Software that writes TAP_STEP above 6 or LEVEL_STEP above 14
 for operation must lower them once the taps have converged.
 
-1.2 Contents
+2.2 Contents
 ------------
 
-The release consists of the same eight views as 1.0 (section 5.2), built by
+The release consists of the same eight views as 1.0 (section 6.2), built by
 ``make views`` from the final database of run r18 (runs/r18_layout.rst).
 The LEF, both Liberty models and both SDC files are renewed in handoff/.
 The floorplan sizes each region and phase column from its unit's cell area,
@@ -59,7 +170,7 @@ built for 1.3 takes the new LEF and reroutes to the south and north pins.
 The GDS and the SPEF carry the time at which they were written, so their
 checksums differ from one build to the next.
 
-1.3 Results
+2.3 Results
 -----------
 
 The table below holds the specification's targets against the sign-off
@@ -88,7 +199,7 @@ figures of run r18, on extracted parasitics.
 The setup margin of +15 ps that the base keeps for metal-only changes
 (specification, section 7.6) is held.
 
-1.4 Release run
+2.4 Release run
 ---------------
 
 Run r18 built commit bec9f43 from a clean checkout with build/ empty at 12
@@ -102,18 +213,18 @@ checkout of dd98cb5 with build/ empty at 12 threads, repeated r18 exactly
 above) and ended in ``SIGNOFF PASS`` with every own check passing
 (runs/r19_release.rst).
 
-1.5 Open items
+2.5 Open items
 --------------
 
 signoff/pending holds no item. No test covers the bridge's answer to a
 reset that arrives at a ``clk_reg`` edge and is seen by some flops and not
 others (doc/design_review.rst, row D4). The register files have
-typical-only timing views and no layout, as in release 1.2 (section 3.6).
+typical-only timing views and no layout, as in release 1.2 (section 4.6).
 
-2 Release 1.3, change 1 on release 1.2
+3 Release 1.3, change 1 on release 1.2
 ======================================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 is release 1.2 with change 1, INVERT_ERROR in CONTROL bit 2
@@ -128,10 +239,10 @@ behaves exactly as release 1.2, apart from CONTROL bit 2, which now reads
 back what was written. The views are built by ``make eco-views`` from the
 change's final database of run r15 (runs/r15_change.rst).
 
-2.2 Contents
+3.2 Contents
 ------------
 
-The release consists of the same eight views as 1.0 (section 5.2), built
+The release consists of the same eight views as 1.0 (section 6.2), built
 from the change's database. The abstract LEF is byte for byte release 1.2's
 handoff/echo_dpd.lef. The Liberty models and the SDC files are renewed in
 handoff/invert_error/. The SDC files did not come out equal to release
@@ -139,7 +250,7 @@ handoff/invert_error/. The SDC files did not come out equal to release
 budgets, moved by 0.08 to 0.13 ps, because the rerouted nets couple to the
 clock wiring. The GDS, the netlist and the SPEF are renewed.
 
-2.3 Results
+3.3 Results
 -----------
 
 The table below holds the specification's targets against the sign-off
@@ -170,7 +281,7 @@ Global-route usage is release 1.2's (41.6% on M2), since the change reruns
 no global route. The change costs 40.7 ps on the paths from
 ``eq_error_sign`` into the taps, which are now the block's worst at SS.
 
-2.4 Release run
+3.4 Release run
 ---------------
 
 Run r15 built the change on release 1.2's database, copied from run r14,
@@ -182,7 +293,7 @@ change only documents, with build/ empty at 12 threads. It built release
 configurations with every own check passing (runs/r16_release.rst). Its
 netlist, LEF, Liberty models and SDC files of the change have the
 checksums of r15 below, and those of the base the checksums of r13
-(section 3.4).
+(section 4.4).
 
 The views of r15 have the checksums below. The GDS and the SPEF carry the
 time at which they were written, so their checksums differ from one build
@@ -203,18 +314,18 @@ to the next.
    ``echo_dpd_shift.sdc`` 3c4d48eb2130f1eb5081bebab8ad488ccb598418c22029b078e0faabdb2fe2d6
    ====================== ==================================================================
 
-2.5 Open items
+3.5 Open items
 --------------
 
 signoff/pending holds no item. The register files have typical-only timing
-views and no layout, as in release 1.2 (section 3.6). Release 1.2's views
+views and no layout, as in release 1.2 (section 4.6). Release 1.2's views
 stay buildable: ``make views`` builds them from the base's database, and
 its configuration holds them to handoff/.
 
-3 Release 1.2, built from commit 4e83065
+4 Release 1.2, built from commit 4e83065
 ========================================
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 is built from commit 4e83065 of this repository, the commit of
@@ -228,14 +339,14 @@ changes. The RTL, the outline, the pins, the grid and the unfenced
 placement are those of 1.1. The views are built by ``make views`` from the
 final database of run r13 (runs/r13_base.rst).
 
-3.2 Contents
+4.2 Contents
 ------------
 
-The release consists of the same eight views as 1.0 (section 5.2), built
+The release consists of the same eight views as 1.0 (section 6.2), built
 from r13. The LEF is unchanged, since the spares add no pin. The Liberty
 models and the SDC files are new, and handoff/ holds them.
 
-3.3 Results
+4.3 Results
 -----------
 
 The table below holds the specification's targets against the figures of
@@ -268,7 +379,7 @@ run r13, on extracted parasitics.
 The netlist's bit-exactness to the model rests on sign-off's gatesim, equiv
 and rtl, which all pass in r13.
 
-3.4 Release run
+4.4 Release run
 ---------------
 
 Run r13 built the views of 1.2. ``make signoff`` ran from a clean checkout
@@ -298,7 +409,7 @@ to the next.
    ``echo_dpd_shift.sdc`` e442784dcb61d9f18a85ceb24400c555ad528e4b7b2603087a7892e0482dd6ef
    ====================== ==================================================================
 
-3.5 Spare cells
+4.5 Spare cells
 ---------------
 
 The spares stand in 50 groups of ten gates (two INVx1, BUFx2, NAND2x1,
@@ -308,9 +419,9 @@ inputs. Their names are spare_GROUP_KIND_N, and flow/spare_plan.tcl lists
 the groups with their places. Spare flops are on the scan chains and on
 the ungated clock buffers, so a flop taken into use is already testable.
 ``make eco-metal`` reconnects spares on a routed database (its first trial
-was not completed, section 3.6).
+was not completed, section 4.6).
 
-3.6 Open items
+4.6 Open items
 --------------
 
 signoff/pending holds no item. The metal-only ECO stage has not yet
@@ -320,7 +431,7 @@ section 8). The register files (fakeregfile) have typical-only timing views
 and no layout, so the paths and the power that involve them are estimates,
 and the GDS holds their abstracts only (doc/integration.rst, section 10).
 
-3.7 Verdict at the release commit
+4.7 Verdict at the release commit
 ---------------------------------
 
 ``make signoff`` at commit 4e83065, on the build of r13, found every stage
@@ -349,10 +460,10 @@ checksums above (GDS and SPEF aside), and ended as follows
 The run took 8,679 s (2 h 25 min) of wall time, with scratch runs and
 continuous integration sharing the machine.
 
-4 Release 1.1, commit 048dc7c
+5 Release 1.1, commit 048dc7c
 =============================
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 is commit 048dc7c of this repository. The annotated tag v1.1
@@ -367,14 +478,14 @@ limit, and timing models that carry the slew of the block's clock ports,
 which the integrator's check now passes. The RTL, the outline, the pins
 and the grid are those of 1.0.
 
-4.2 Contents
+5.2 Contents
 ------------
 
-The release consists of the same eight views as 1.0 (section 5.2), built
+The release consists of the same eight views as 1.0 (section 6.2), built
 from r10. The LEF is unchanged. The Liberty models and the SDC files are
 new, and handoff/ holds them.
 
-4.3 Results
+5.3 Results
 -----------
 
 The table below holds the specification's targets against the figures of
@@ -404,7 +515,7 @@ run r10, on extracted parasitics.
 The netlist's bit-exactness to the model rests on sign-off's gatesim, equiv
 and rtl, which all pass in r10.
 
-4.4 Release run
+5.4 Release run
 ---------------
 
 Run r10 built the views of 1.1. ``make signoff`` ran from a clean checkout
@@ -416,7 +527,7 @@ sign-off failed only the rebuilt check, because handoff/ still held the
 views of 1.0. ``make handoff`` and ``signoff run --record`` on that build
 gave the committed views and runs/signoff.csv, in commit 445f0a8, and
 ``make signoff`` at that commit, on the same build, reran sign-off and the
-own checks alone (section 4.6). The commits after 445f0a8 change only
+own checks alone (section 5.6). The commits after 445f0a8 change only
 documents. The release run r11, ``make signoff`` from a clean checkout of
 445f0a8 with build/ empty at 12 threads, took 1 h 51 min and repeated
 r10 (runs/r11_release.rst).
@@ -440,7 +551,7 @@ to the next.
    ``echo_dpd_shift.sdc`` 3a1c9536d672881ac56875537f990052b1865dfe5a11dfc8977e57a26075f046
    ====================== ==================================================================
 
-4.5 Open items
+5.5 Open items
 --------------
 
 signoff/pending holds no item. The setup margin at SS is 6.0 ps, against
@@ -449,7 +560,7 @@ views and no layout, so the paths and the power that involve them are
 estimates, and the GDS holds their abstracts only (doc/integration.rst,
 section 10).
 
-4.6 Verdict at the release commit
+5.6 Verdict at the release commit
 ---------------------------------
 
 ``make signoff`` at commit 445f0a8, on the build of r10, took 986 s and
@@ -464,10 +575,10 @@ ended as follows:
 3.62 ps of the block, and ``signoff run signoff/echo_dpd.toml --release``
 on the same build ended in ``SIGNOFF PASS`` (29 checks).
 
-5 Release 1.0, commit 730c5a6
+6 Release 1.0, commit 730c5a6
 =============================
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 is commit 730c5a6 of this repository. The annotated tag v1.0
@@ -476,10 +587,10 @@ from a clone. The release hands echo_dpd to chip integration: the echo
 canceller and transmit-DAC predistorter of one port, hardened flat on ASAP7
 at 1.125 GHz. Its views are built by ``make views`` from the final database
 of run r07, and the release run repeats that build from a clean checkout
-(section 5.4).
+(section 6.4).
 doc/integration.rst describes how the views are used.
 
-5.2 Contents
+6.2 Contents
 ------------
 
 The release consists of the views below, from build/echo_dpd/views. The
@@ -501,7 +612,7 @@ holds them equal to a fresh build.
    ``echo_dpd_ff.lib``        yes            timing model at FF, functional mode
    ========================== ============== ==========================================
 
-5.3 Results
+6.3 Results
 -----------
 
 The table below holds the specification's targets against the figures of
@@ -532,7 +643,7 @@ The netlist's bit-exactness to the model rests on sign-off's gatesim (every
 bench run with the model's vectors, on the synthesized and final netlists,
 from random and all-ones starts), equiv and rtl, which all pass in r07.
 
-5.4 Release run
+6.4 Release run
 ---------------
 
 ``make signoff`` ran once from a clean checkout of commit be1e5ce with
@@ -565,7 +676,7 @@ their checksums differ from one build to the next.
    ``echo_dpd_shift.sdc`` 279982d6a337a4202e4f50e90c6eccfb68b7bb5c8aa2286d3a960ed765b74ce1
    ====================== ==================================================================
 
-5.5 Open items
+6.5 Open items
 --------------
 
 The block is not signed off as a whole. Sign-off passes, and two of the

@@ -304,7 +304,7 @@ in the RTL, and the bench must fail.
 
 Coverage and mutants are run by ``signoff run --only coverage,mutants`` on
 every landing. The runs reach the bars of 90% of lines and branches. Of the
-mutants drawn from the RTL of release 1.4, the bench catches all 30 of the
+mutants drawn from the RTL of release 1.5, the bench catches all 30 of the
 first draw and 18 of the 20 in control logic. The two that survive change no
 output under any legal input:
 

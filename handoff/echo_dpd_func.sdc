@@ -62,17 +62,17 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # that times the block by its model derates the model's early delays by
 # model_early_derate instead of 0.95, since the model holds late paths.
 set_propagated_clock [get_clocks {clk_core clk_reg}]
-set fast_clock_arrival {clk_core_inputs {170.29 198.26} clk_core_outputs {198.26 170.29} clk_reg_inputs {33.03 39.36} clk_reg_outputs {39.36 33.03}}
-set model_early_derate {SS 0.903 FF 0.911}
-set_clock_latency -min 269.11 [get_clocks clk_core_inputs]
-set_clock_latency -max 316.61 [get_clocks clk_core_inputs]
-set_clock_latency -min 316.61 [get_clocks clk_core_outputs]
-set_clock_latency -max 269.11 [get_clocks clk_core_outputs]
+set fast_clock_arrival {clk_core_inputs {173.53 200.16} clk_core_outputs {200.16 173.53} clk_reg_inputs {32.92 39.19} clk_reg_outputs {39.19 32.92}}
+set model_early_derate {SS 0.904 FF 0.911}
+set_clock_latency -min 272.87 [get_clocks clk_core_inputs]
+set_clock_latency -max 317.52 [get_clocks clk_core_inputs]
+set_clock_latency -min 317.52 [get_clocks clk_core_outputs]
+set_clock_latency -max 272.87 [get_clocks clk_core_outputs]
 set core_clock {-clock clk_core_inputs}
-set_clock_latency -min 53.40 [get_clocks clk_reg_inputs]
-set_clock_latency -max 65.54 [get_clocks clk_reg_inputs]
-set_clock_latency -min 65.54 [get_clocks clk_reg_outputs]
-set_clock_latency -max 53.40 [get_clocks clk_reg_outputs]
+set_clock_latency -min 52.90 [get_clocks clk_reg_inputs]
+set_clock_latency -max 64.92 [get_clocks clk_reg_inputs]
+set_clock_latency -min 64.92 [get_clocks clk_reg_outputs]
+set_clock_latency -max 52.90 [get_clocks clk_reg_outputs]
 set reg_clock {-clock clk_reg_inputs}
 
 # PCS

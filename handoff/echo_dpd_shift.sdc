@@ -60,17 +60,17 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # that times the block by its model derates the model's early delays by
 # model_early_derate instead of 0.95, since the model holds late paths.
 set_propagated_clock [get_clocks {clk_core clk_reg}]
-set fast_clock_arrival {clk_core_inputs {170.43 197.39} clk_core_outputs {197.39 170.43} clk_reg_inputs {33.03 39.36} clk_reg_outputs {39.36 33.03}}
-set model_early_derate {SS 0.903 FF 0.911}
-set_clock_latency -min 269.14 [get_clocks clk_core_inputs]
-set_clock_latency -max 315.16 [get_clocks clk_core_inputs]
-set_clock_latency -min 315.16 [get_clocks clk_core_outputs]
-set_clock_latency -max 269.14 [get_clocks clk_core_outputs]
+set fast_clock_arrival {clk_core_inputs {173.33 199.95} clk_core_outputs {199.95 173.33} clk_reg_inputs {32.92 39.19} clk_reg_outputs {39.19 32.92}}
+set model_early_derate {SS 0.904 FF 0.911}
+set_clock_latency -min 272.35 [get_clocks clk_core_inputs]
+set_clock_latency -max 316.98 [get_clocks clk_core_inputs]
+set_clock_latency -min 316.98 [get_clocks clk_core_outputs]
+set_clock_latency -max 272.35 [get_clocks clk_core_outputs]
 set core_clock {-clock clk_core_inputs}
-set_clock_latency -min 53.40 [get_clocks clk_reg_inputs]
-set_clock_latency -max 65.54 [get_clocks clk_reg_inputs]
-set_clock_latency -min 65.54 [get_clocks clk_reg_outputs]
-set_clock_latency -max 53.40 [get_clocks clk_reg_outputs]
+set_clock_latency -min 52.90 [get_clocks clk_reg_inputs]
+set_clock_latency -max 64.92 [get_clocks clk_reg_inputs]
+set_clock_latency -min 64.92 [get_clocks clk_reg_outputs]
+set_clock_latency -max 52.90 [get_clocks clk_reg_outputs]
 set reg_clock {-clock clk_reg_inputs}
 
 # PCS

@@ -42,6 +42,9 @@ macros aside.
    r18   bec9f43    26      sign-off, PASS     +25.4    0        +14.7    0        0/0   8,103
    r19   dd98cb5    26      release run of     +25.4    0        +14.7    0        0/0   8,103
                             1.4, PASS
+   r20   252974c    26      sign-off, FAIL     +27.0    0        +10.8    0        0/0   8,111
+                            (clock slew)
+   r21   4b4aac9    26      sign-off, PASS     +27.0    0        +10.8    0        0/0   8,110
    ===== ========== ======= ================== ======== ======== ======== ======== ===== ===========
 
 Placement figures are taken with estimated wire parasitics and ideal clocks.
@@ -61,12 +64,15 @@ are release 1.4's new layout (runs/r18_layout.rst): r17 was stopped in
 detailed routing when the bridge changed again, and its row gives its
 global route. r18's sign-off ran on its build from commit 5e1aece, whose
 RTL, constraints and flow equal bec9f43's. r19 is the release run of 1.4
-and repeated r18 exactly (runs/r19_release.rst).
+and repeated r18 exactly (runs/r19_release.rst). r20 and r21 are release
+1.5's layout: r20 failed only sign-off's clock slew at TT
+(runs/r20_clock_slew.rst), and r21, built from a clean checkout of the fix,
+is the release layout (runs/r21_layout.rst).
 The hold figure of r06 is the shift mode's at FF (functional hold was met),
 and those of r07, r08, r10 and r11 the worst of both modes. Their DRC column gives the router's
 violations and the DRC deck's markers outside the rules that stock blocks
 break too.
 
 runs/signoff.csv holds the main figures of the last whole sign-off run,
-r18's. It is written by ``signoff run signoff/echo_dpd.toml --record``, and
+r21's. It is written by ``signoff run signoff/echo_dpd.toml --record``, and
 later runs are held to within 2% of it.

@@ -9,67 +9,70 @@ symbol's code and its real DAC level, and a 26-tap canceller shared by the
 five phases subtracts the echo. Taps and levels adapt by sign-error LMS. The
 block is hardened flat on ASAP7 with seven two-port register files.
 
-![echo_dpd floorplan of r18, 280.8 x 70.2 um](runs/r18_floorplan.png)
+![echo_dpd floorplan of r21, 280.8 x 70.2 um](runs/r21_floorplan.png)
 
-The picture shows the final layout of run r18, release 1.4, with the cells
+The picture shows the final layout of run r21, release 1.5, with the cells
 coloured by unit, the spare cells in blue, the register files outlined, the
 pins on their edges and the clock trunk. Thin lines mark the planned regions
 and the phase columns of the clock tree and the usage limit.
 
 ## Targets and results
 
-Release 1.4 is the block as it now is, a new layout of RTL that mends three
-defects of release 1.3 and carries INVERT_ERROR (CONTROL bit 2), which
-release 1.3 made in metal. The table below holds the specification's
-targets against the figures of run r18, with those of release 1.3 (run r15)
-beside them, on extracted parasitics unless it says otherwise.
-runs/r18_layout.rst records the run.
+Release 1.5 is the block as it now is, a new layout of RTL that holds every
+table level in the band of its symbol, so that the table can no longer lock
+mirrored with tap 0 after a sustained wrong error polarity. The table below
+holds the specification's targets against the figures of run r21, with
+those of release 1.4 (run r18) beside them, on extracted parasitics unless
+it says otherwise. runs/r21_layout.rst records the run.
 
-| Target | Specification | Release 1.4 (r18) | Release 1.3 (r15) |
+| Target | Specification | Release 1.5 (r21) | Release 1.4 (r18) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.8889 ns, no setup violation | +25.4 ps worst setup slack | +18.1 ps |
-| Hold at SS, TT and FF, both modes | no violation | +14.7 ps worst (FF) | +14.6 ps |
-| Size | about 50,000 cells | 50,412 logic cells; 555 spares | 50,481; 548 spares |
-| Starting utilization | 45% | 45.2% (final 52.0%) | 45.3% (final 52.4%) |
+| Core clock at SS, 0.63 V, 100 C | 0.8889 ns, no setup violation | +27.0 ps worst setup slack | +25.4 ps |
+| Hold at SS, TT and FF, both modes | no violation | +10.8 ps worst (FF) | +14.7 ps |
+| Size | about 50,000 cells | 50,475 logic cells; 555 spares | 50,412; 555 spares |
+| Starting utilization | 45% | 45.2% (final 52.1%) | 45.2% (final 52.0%) |
 | Symbol to DAC code | at most 5 cycles | 4 cycles | 4 cycles |
 | ADC sample to cancelled sample | at most 4 cycles | 4 cycles | 4 cycles |
 | Throughput | 5 samples a cycle | 5.0 | 5.0 |
-| SLVT share | at most 35% of cells | 0.7% | 2.8% |
-| Global-route usage over the reduction columns (specification 7.1) | at most 90% per layer | 41.3% on M2 | 41.6% |
-| Static IR drop | at most 3% per rail | 1.90% VDD, 1.59% VSS | 1.92% VDD, 1.62% VSS |
-| Power on the workload | -- | 90.2 mW at TT | 93.8 mW |
-| Clock skew of clk_core outside the reference history | at most 44.4 ps | 34.8 ps SS, 30.8 ps FF | 38.8 ps SS, 37.5 ps FF |
-| Hand-off views against the block (`make check-views`) | within 8 ps | within 3.52 ps | within 3.95 ps |
-| Transmit amplitude, ideal DAC (specification 8) | within 1% of nominal | 0.9978 to 0.9984 over 2,000,000 cycles at the reset steps | 0.978 after 1,000,000 cycles, 0.940 after 2,000,000 |
+| SLVT share | at most 35% of cells | 0.8% | 0.7% |
+| Global-route usage over the reduction columns (specification 7.1) | at most 90% per layer | 41.7% on M2 | 41.3% |
+| Static IR drop | at most 3% per rail | 1.89% VDD, 1.59% VSS | 1.90% VDD, 1.59% VSS |
+| Clock skew of clk_core outside the reference history | at most 44.4 ps | 43.5 ps SS, 35.3 ps FF | 34.8 ps SS, 30.8 ps FF |
+| Hand-off views against the block (`make check-views`) | within 8 ps | within 4.00 ps | within 3.52 ps |
+| Transmit amplitude, ideal DAC (specification 8) | within 1% of nominal | 0.9978 to 0.9984 over 2,000,000 cycles at the reset steps | the same |
+| Recovery after 80,000 cycles of the wrong error polarity at TAP_STEP 6 / LEVEL_STEP 14 (specification 8) | within 50,000 cycles | 20,000 to 30,000 cycles, 14 model runs | seeds 4 and 11 lock mirrored (gain about 1.51), check fails |
 | Bit-exact netlist | equal to the model | gatesim, equiv and rtl pass | pass |
 
 The size counts logic cells on the synthesized netlist (flow/count_cells.tcl):
 every instance except buffers and tie cells, the seven register files
-included, 50,412 at TAPS 26. Sign-off's logic_cells figure reads 50,405 on
-the same netlist, since it counts standard cells only and leaves the seven
-register files out. The block carries 555 spare cells (500 gates and 55
-flops) and 50 tie cells for later metal-only changes, counted apart.
-
-The transmit amplitude comes from the model check test_amplitude_reset_steps
-of `make check-model` (doc/verification.rst, section 4.3), as printed by
-CI on commit 27900d2. Release 1.3's figure is the same check on a model with
-entry 63 alone fixed, which r18's sign-off planted as the fault
-model_one_reference.
+included, 50,475 at TAPS 26. The block carries 555 spare cells (500 gates
+and 55 flops) and 50 tie cells for later metal-only changes, counted apart.
+The amplitude and recovery figures come from `make check-model`
+(doc/verification.rst, section 4.3) on the release's model, and release
+1.4's recovery figure from the same check with release 1.4's level rule,
+which sign-off plants as the fault model_level_saturation. The clock skew
+at SS is 0.9 ps inside its limit, the thinnest margin of the release.
 
 ## Status
 
-Release 1.4 is signed off. On the build of run r18, `signoff run
-signoff/echo_dpd.toml --record` ends in `SIGNOFF PASS` (30 checks, among
-them equiv and rtl, gatesim and the bench, crossings, slack at SS, TT and
-FF in both modes, routing, DRC, LVS, IR, rebuilt and 13 faults), and the
-project's own checks and `make check-views` pass. signoff/pending holds no
-item. Release run r19, `make signoff` from a clean checkout of commit
-dd98cb5 with build/ empty at 12 threads, repeated r18 exactly and ended in
-`SIGNOFF PASS` (30 checks, the record among them) with every own check
-passing, in 1 h 40 min (runs/r19_release.rst).
+Release 1.5 is signed off. Run r21 built commit 4b4aac9 from a clean
+checkout with build/ empty at 12 threads, and on that build, with its views
+copied into handoff/, `signoff run signoff/echo_dpd.toml --record` ends in
+`SIGNOFF PASS` (29 checks, among them equiv and rtl, gatesim and the bench,
+crossings, clocks, slack at SS, TT and FF in both modes, routing, DRC, LVS,
+IR and 15 faults), and the project's own checks and `make check-views`
+pass. signoff/pending holds no item. No second run repeated r21 from a
+clean checkout of the release commit (runs/r21_layout.rst). The first
+layout of the release, r20, failed only the clock slew at TT (68.7 ps
+against 60 ps, runs/r20_clock_slew.rst).
 
-Release 1.3 (tag v1.3) made INVERT_ERROR in metal on release 1.2's
-database, and release 1.2 is built from commit 4e83065 (doc/release_notes.rst).
+Release 1.4 (tag v1.4) is the layout before the level bands. Release 1.3
+(tag v1.3) made INVERT_ERROR in metal on release 1.2's database, and
+release 1.2 is built from commit 4e83065 (doc/release_notes.rst). The
+scripts, patches, make fragments and sign-off configuration of release
+1.3's metal change stand in archive/release_1.3/ as they were at commit
+aa7a211. They run from a checkout of commit aa7a211, and neither this
+tree's make nor CI reads them.
 
 ## Using it
 
@@ -120,7 +123,7 @@ apply.
 - doc/specification.rst: function, formats, timing and memories
 - doc/interface.rst: ports, registers, handshake, conflicts and resets
 - doc/integration.rst: views, outline, supplies, clocks, budgets, neighbours, start-up
-- doc/release_notes.rst: what releases 1.4, 1.3, 1.2, 1.1 and 1.0 hold and what was open
+- doc/release_notes.rst: what releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 hold and what was open
 - doc/verification.rst: model, bench, vectors and cases
 - doc/design_review.rst: review findings and what covers them
 - runs/runs.rst: table of runs and their records
