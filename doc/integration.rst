@@ -352,10 +352,10 @@ is held and performed once initialisation has ended, and STATUS bit 0 reads
    as written (0x4 or 0x0).
 
 Once the taps have converged, software may raise the steps within the
-allowed settings, TAP_STEP 0 to 6 and LEVEL_STEP 0 to 14, for which the
-transmit amplitude stays within 1% of nominal (doc/specification.rst,
-section 8). INVERT_ERROR is cleared by the core reset and kept by a reset of
-the register port alone, so software writes it again after every core reset.
+allowed settings, TAP_STEP 0 to 6 and LEVEL_STEP 0 to 14, for which
+doc/specification.rst, section 8, gives the transmit amplitude.
+INVERT_ERROR is cleared by the core reset and kept by a reset of the
+register port alone, so software writes it again after every core reset.
 
 Where the equalizer's convention is not known, software tries one value of
 INVERT_ERROR and judges it by the residual echo. A wrong value moves the

@@ -130,8 +130,9 @@ edge cannot start or acknowledge a partial load, and a request held after
 its acknowledge across a core reset is not performed again
 (doc/interface.rst, sections 3 and 5). Table entries 3, 12, 48 and 63 keep
 their nominal levels, so the transmit amplitude with an ideal DAC stays
-within 1% of nominal for the allowed steps, TAP_STEP 0 to 6 and LEVEL_STEP
-0 to 14 (specification, sections 3.2 and 8; interface, section 2).
+near nominal for the allowed steps, TAP_STEP 0 to 6 and LEVEL_STEP 0 to 14,
+within the bounds of specification section 8 (specification, section 3.2;
+interface, section 2).
 
 Register accesses take two ``clk_reg`` cycles longer than in release 1.3,
 one before the request reaches the core and one before ``reg_ack`` rises.

@@ -650,11 +650,15 @@ They are stated here and not changed.
 * With an ideal DAC every adapted level settles at ``N(s)``. The transmit
   amplitude, the least-squares gain of the DAC output against ``N(s)`` over
   10,000 cycles, then stays within 1% of nominal for TAP_STEP 0 to 6 and
-  LEVEL_STEP 0 to 14 (interface, section 2). Above these, the jitter of taps
-  and levels carries it past 1% at times. The model checks of
-  model/test_model.py hold the 1% at the reset steps over two million
-  cycles and at the four corners of the allowed steps. Their figures for a
-  release are in its run record.
+  LEVEL_STEP 0 to 14 (interface, section 2), with one exception. At
+  TAP_STEP 6 and LEVEL_STEP 14 it runs about 0.5% low, and a window falls to
+  between 1% and 1.1% below nominal about once in 3,000 with 40 taps and
+  more rarely with fewer (none of 18,816 with 26 taps,
+  runs/r22_amplitude.rst). Above the allowed steps, the jitter of taps and
+  levels carries it past 1% at times. The model checks of
+  model/test_model.py hold the 1% with 26 taps at the reset steps over two
+  million cycles and at the four corners of the allowed steps over 200,000
+  cycles. Their figures for a release are in its run record.
 * During acquisition the taps start from 0, and the levels at first make up
   for the echo that the taps do not yet cancel. With LEVEL_STEP well above
   TAP_STEP the amplitude therefore leaves the 1% limit until the taps have
@@ -670,12 +674,13 @@ They are stated here and not changed.
 
 The recovery time is counted from the CONTROL write that puts the polarity
 right to the start of the first 10,000-cycle window from which every window
-has the transmit amplitude within 1% of nominal and the residual echo under
-4.5 ADC LSB RMS (3.6 once converged at TAP_STEP 6 with 26 taps, 4.2 with
-40). The loop is that of the amplitude checks (ideal DAC, the twelve-tap
-echo of doc/verification.rst, section 4.3, no far-end signal). The model
-checks hold the bounds below, on the seeds and with the measured times that
-the run record of a release gives. Steps are given as TAP_STEP / LEVEL_STEP.
+has the transmit amplitude within 1% of nominal (1.1% at TAP_STEP 6 and
+LEVEL_STEP 14) and the residual echo under 4.5 ADC LSB RMS (3.6 once
+converged at TAP_STEP 6 with 26 taps, 4.2 with 40). The loop is that of the
+amplitude checks (ideal DAC, the twelve-tap echo of doc/verification.rst,
+section 4.3, no far-end signal). The model checks hold the bounds below, on
+the seeds and with the measured times that the run record of a release
+gives. Steps are given as TAP_STEP / LEVEL_STEP.
 
 .. table:: Recovery after the wrong error polarity
 

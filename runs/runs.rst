@@ -45,6 +45,8 @@ macros aside.
    r20   252974c    26      sign-off, FAIL     +27.0    0        +10.8    0        0/0   8,111
                             (clock slew)
    r21   4b4aac9    26      sign-off, PASS     +27.0    0        +10.8    0        0/0   8,110
+   r22   3a19958    24-40   model runs, no     --       --       --       --       --    --
+                            layout
    ===== ========== ======= ================== ======== ======== ======== ======== ===== ===========
 
 Placement figures are taken with estimated wire parasitics and ideal clocks.
@@ -67,7 +69,9 @@ RTL, constraints and flow equal bec9f43's. r19 is the release run of 1.4
 and repeated r18 exactly (runs/r19_release.rst). r20 and r21 are release
 1.5's layout: r20 failed only sign-off's clock slew at TT
 (runs/r20_clock_slew.rst), and r21, built from a clean checkout of the fix,
-is the release layout (runs/r21_layout.rst).
+is the release layout (runs/r21_layout.rst). r22 ran the model alone, for
+the transmit amplitude of specification section 8 with 24 to 40 taps
+(runs/r22_amplitude.rst).
 The hold figure of r06 is the shift mode's at FF (functional hold was met),
 and those of r07, r08, r10 and r11 the worst of both modes. Their DRC column gives the router's
 violations and the DRC deck's markers outside the rules that stock blocks
