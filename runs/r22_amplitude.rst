@@ -99,20 +99,21 @@ recovered within 1.1% of nominal, so that the bounds of its table hold for
 the runs above. The integration notes' start-up and release 1.4's notes
 refer to section 8 for the amplitude instead of repeating 1%. No RTL, test,
 constraint or flow changed. The model checks still judge recovery with 1%,
-which is stricter than the definition at TAP_STEP 6 and LEVEL_STEP 14, and
-pass on their seeds with 26 taps (and seeds 1 and 2 with 40).
+which is stricter than the definition at TAP_STEP 6 and LEVEL_STEP 14.
+They passed on their seeds in r21's sign-off, and were not run again for
+this record.
 
 5 Not checked
 =============
 
 Taps other than 24, 26, 32 and 40 were not run, and 24 taps had only 8
 seeds at TAP_STEP 6 and LEVEL_STEP 14. Rows 2, 3 and 5 of the recovery
-table were not run with 40 taps. The figures are the model's; the RTL was
+table were not run with 40 taps. The figures are the model's. The RTL was
 not simulated for these lengths, and the model matches it at every port in
 every cycle of the bench's cases only. The 1.1% rests on the windows seen:
 the lowest of the 40-tap runs, 0.98905 while seed 1 of the first recovery
-row settled, lies just inside it. The counts of
-section 2 fall about tenfold for each 0.1% further down, which puts a
-window below 0.989 at about one in 30,000 with 40 taps and a window below
-0.99 at about one in 20,000 to 30,000 with 26 taps. These are
-extrapolations, and no such window occurred in these runs.
+row settled, lies just inside it. The counts of section 2 fall about
+tenfold for each 0.1% further down, which puts a window below 0.989 at
+about one in 30,000 with 40 taps and a window below 0.99 at about one in
+20,000 to 30,000 with 26 taps. These are extrapolations, and no such window
+occurred in these runs.
