@@ -100,8 +100,8 @@ the runs above. The integration notes' start-up and release 1.4's notes
 refer to section 8 for the amplitude instead of repeating 1%. No RTL, test,
 constraint or flow changed. The model checks still judge recovery with 1%,
 which is stricter than the definition at TAP_STEP 6 and LEVEL_STEP 14.
-They passed on their seeds in r21's sign-off, and were not run again for
-this record.
+All 15 passed on their seeds in r21's sign-off and again in the CI steps
+(``make ci``) run on commit 027aa70 from a clean clone.
 
 5 Not checked
 =============
